@@ -21,9 +21,7 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 
 set drc_report $build/reports/5_2_route_drc.rpt
-set top_layer  [lindex [split $::env(SIGNAL_LAYERS) -] 1]
-set route_args [list -output_drc $drc_report -bottom_routing_layer Metal1 \
-    -top_routing_layer $top_layer -verbose 1]
+set route_args [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args
 
 # Each round of diodes costs another pass of the router

@@ -29,6 +29,7 @@ proc read_extracted {spef} {
 
 read_extracted $build/5_2_droute.spef
 report_corner_slack $build/reports/5_3_slack_before.rpt
+report_sram_clocks  $build/reports/5_3_sram_clocks_before.rpt
 
 set misses 0
 foreach corner {slow fast} {
@@ -41,6 +42,61 @@ foreach corner {slow fast} {
 # Fanout is left to report_check_types, because its counter crashes here
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: $misses corner checks with negative slack, $electrical electrical violations"
+
+# ----------------------------------------------------------------------------
+# Clock chains in one step
+# ----------------------------------------------------------------------------
+
+# New nets cannot be measured before they are routed, so every chain is
+# planned at once from the extracted arrivals: the reg_clk chain, the chain
+# of each SRAM subtree, and each SRAM trim less what its group's chain moves.
+# Each plan entry is a clock pin, a chain prefix and a new length.
+proc chain_length {prefix} {
+    for {set count 0} {[$::block findInst ${prefix}_$count] ne "NULL"} {incr count} {}
+    return $count
+}
+
+proc planned_length {prefix lag tolerance} {
+    set count [chain_length $prefix]
+    if {abs($lag) <= $tolerance} {
+        return $count
+    }
+    expr {max(0, $count + round($lag / $::env(BALANCE_STAGE)))}
+}
+
+proc plan_clock_chains {} {
+    set plan {}
+    set net [[$::block findBTerm reg_clk] getNet]
+    while {1} {
+        set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        if {![string match reg_clk_delay_* [[$load getInst] getName]]} break
+        set net [[[$load getInst] findITerm X] getNet]
+    }
+    set count [planned_length reg_clk_delay [reg_clk_lag] $::env(BALANCE_TOLERANCE)]
+    if {$count != [chain_length reg_clk_delay]} {
+        lappend plan [list [[$load getInst] getName]/A reg_clk_delay $count]
+    }
+
+    set ::targets [sram_targets]
+    dict for {side names} [sram_groups] {
+        set prefix sram_clock_delay_$side
+        set before [chain_length $prefix]
+        set count  [planned_length $prefix [group_lag $names] $::env(SRAM_CLOCK_TOLERANCE)]
+        set shift  [expr {($count - $before) * $::env(BALANCE_STAGE)}]
+        if {$count != $before} {
+            lappend plan [list clkbuf_0_sram_clock_$side/A $prefix $count]
+        }
+        foreach name $names {
+            set buffer [[[[[$::block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst] getName]
+            set before [chain_length ${buffer}_trim]
+            set count  [planned_length ${buffer}_trim [expr {[sram_lag $name] - $shift}] $::env(SRAM_CLOCK_TOLERANCE)]
+            if {$count != $before} {
+                lappend plan [list $buffer/A ${buffer}_trim $count]
+            }
+        }
+    }
+    return $plan
+}
 
 # ----------------------------------------------------------------------------
 # ECO round
@@ -62,29 +118,49 @@ proc net_signatures {} {
     return $signatures
 }
 
-if {$misses || $electrical} {
-    set before [net_signatures]
+# One round: the clock chains are planned on the extracted arrivals and set
+# on placement parasitics, which keeps the estimator out of the state that
+# such edits leave (EST-0104), the extraction is read again, and the repair
+# runs. Only new and resized cells may move during legalization.
+set before [net_signatures]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
 
-    # Only new and resized cells may move during legalization
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked [$inst getName]
+set plan [plan_clock_chains]
+puts "ECO: [llength $plan] clock chains to change"
+set round [expr {$misses || $electrical || [llength $plan]}]
+global_route -start_incremental
+if {$round} {
+    if {[llength $plan]} {
+        estimate_parasitics -placement
+        foreach entry $plan {
+            lassign $entry pin prefix count
+            lassign [split $pin /] inst_name pin_name
+            puts [format "ECO: %-28s %2d to %2d buffers" $prefix [chain_length $prefix] $count]
+            set_delay_chain [[$block findInst $inst_name] findITerm $pin_name] $prefix $count $::env(BALANCE_BUFFER)
+        }
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build/5_2_droute.spef
         }
     }
-
-    global_route -start_incremental
     repair_design
     repair_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -repair_tns 100 -verbose
     detailed_placement
-    foreach name $locked {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+}
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
     }
+}
+global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 
+if {$round} {
     # The router keeps the wires of untouched nets and routes the rest
     set after [net_signatures]
     set rerouted 0
@@ -98,13 +174,10 @@ if {$misses || $electrical} {
         }
     }
     puts "ECO: $rerouted nets to route again"
-    global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 
-    set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1]
-    set route_args [list -output_drc $build/reports/5_3_route_drc.rpt -bottom_routing_layer Metal1 \
-        -top_routing_layer $top_layer -verbose 1]
+    set route_args [list -output_drc $build/reports/5_3_route_drc.rpt -verbose 1]
     detailed_route {*}$route_args
-    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
         repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
             -ratio_margin $::env(ANTENNA_MARGIN)
         detailed_route {*}$route_args
@@ -120,7 +193,7 @@ save_stage 5_3_eco
 # Reports
 # ----------------------------------------------------------------------------
 
-if {$misses || $electrical} {
+if {$round} {
     read_extracted $build/5_3_eco.spef
 }
 report_corner_slack $build/reports/5_3_slack.rpt

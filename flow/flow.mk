@@ -131,6 +131,10 @@ ANTENNA_ITERATIONS ?= 5
 ANTENNA_MARGIN     ?= 10
 ROUTE_VARS         := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
 
+# ECO: delay of one chain buffer, for chains set without measuring (ns)
+BALANCE_STAGE ?= 0.10
+ECO_VARS      := BALANCE_STAGE
+
 # Final database, parasitics and stream
 FILL_CELLS    ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES     ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -146,7 +150,8 @@ UTIL_MAX      ?= 60
 CHECK_VARS    := UTIL_MIN UTIL_MAX MACRO_HALO SUPPLY_PINS SIGNAL_LAYERS PIN_LAYER
 
 FLOW_VARS := FLOW_BUILD $(KIT_VARS) $(SYNTH_VARS) $(FLOOR_VARS) $(MACRO_VARS) $(PIN_VARS) $(PDN_VARS) $(PLACE_VARS) \
-             $(RESIZE_VARS) $(CORNER_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(FINAL_VARS)
+             $(RESIZE_VARS) $(CORNER_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) \
+             $(FINAL_VARS)
 
 # ----------------------------------------------------------------------------
 # Stamps and stage runner
@@ -197,7 +202,7 @@ $(eval $(call flow_stamp,4_2_sram,$(FLOW_STAMPS)/4_1_cts.hash flow/sram_clocks.t
 $(eval $(call flow_stamp,4_3_repair,$(FLOW_STAMPS)/4_2_sram.hash flow/repair.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(REPAIR_VARS)))
 $(eval $(call flow_stamp,5_1_groute,$(FLOW_STAMPS)/4_3_repair.hash flow/groute.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS)))
 $(eval $(call flow_stamp,5_2_droute,$(FLOW_STAMPS)/5_1_groute.hash flow/droute.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS)))
-$(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS) RCX_RULES))
+$(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS) RCX_RULES))
 $(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_3_eco.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS)))
 $(eval $(call flow_stamp,7_handoff,$(FLOW_STAMPS)/6_final.hash flow/handoff.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) constraints/shift.sdc,$(FINAL_VARS)))
 

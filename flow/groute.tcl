@@ -1,6 +1,6 @@
 # ============================================================================
 # groute.tcl
-# Global route, antenna repair and routed timing
+# Global route, clock balance, antennas and repair
 # ============================================================================
 
 source flow/common.tcl
@@ -41,11 +41,6 @@ proc route_globally {congestion} {
 }
 
 route_globally $build/reports/5_1_congestion.rpt
-
-# ----------------------------------------------------------------------------
-# Timing on global route parasitics
-# ----------------------------------------------------------------------------
-
 estimate_parasitics -global_routing
 report_corner_slack $build/reports/5_1_slack_before.rpt
 report_sram_clocks  $build/reports/5_1_sram_clocks_before.rpt
@@ -57,14 +52,30 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $buil
 
 # The routed wires of the trees differ from the placement estimate, so the
 # reg_clk chain, the chains of the SRAM subtrees and the SRAM trims are set
-# again. The chains are edited outside the incremental router, which then
-# refuses its parasitics (EST-0104), so the whole design is routed again.
+# again. The chains are edited outside the incremental router, whose
+# parasitics are then refused (EST-0104) until a placement estimate clears
+# them, so the whole design is routed again.
 balance_reg_clk {}
 balance_sram_clocks
 detailed_placement
+estimate_parasitics -placement
 route_globally $build/reports/5_1_congestion_clocks.rpt
 estimate_parasitics -global_routing
 report_sram_clocks $build/reports/5_1_sram_clocks_balanced.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes and jumpers go in before the last repair, which then sees their load
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_MARGIN)
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 
 # Slew, capacitance and the last setup and hold misses, with the changed
 # nets routed again incrementally
@@ -74,10 +85,7 @@ repair_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -repair_tns 100 -
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
+# Nets that the repair rerouted are checked for antennas once more
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
@@ -90,6 +98,7 @@ save_stage 5_1_groute
 # Reports
 # ----------------------------------------------------------------------------
 
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_corner_slack $build/reports/5_1_slack.rpt
 report_sram_clocks  $build/reports/5_1_sram_clocks.rpt
