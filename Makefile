@@ -49,7 +49,8 @@ early: $(FLOW_BUILD)/3_4_place.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test cases-check xcheck xcheck-selftest function-ci place check-floorplan check-floorplan-selftest early
+ci: model-test cases-check xcheck xcheck-selftest function-ci place check-floorplan check-floorplan-selftest \
+    rail-vias-selftest early
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -75,6 +76,17 @@ check-floorplan-selftest: $(FLOW_BUILD)/3_4_place.odb
 	mkdir -p $(BUILD)/floorplan_bad
 	$(OPENROAD) -python scripts/swap_pins.py $(FLOW_BUILD)/3_4_place.odb $(BUILD)/floorplan_bad/swapped.odb "axi_wdata[3]" "axi_wdata[4]"
 	! $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_DB=$(BUILD)/floorplan_bad/swapped.odb
+
+# The grid stage's rail check must fail on the grid built with the SRAM
+# keep-out at the full instance halo, which loses the stacks of two rails
+.PHONY: rail-vias-selftest
+rail-vias-selftest: $(FLOW_BUILD)/2_4_scan.odb
+	rm -rf $(BUILD)/rails_bad
+	mkdir -p $(BUILD)/rails_bad/logs $(BUILD)/rails_bad/reports
+	cp $(FLOW_BUILD)/2_4_scan.odb $(BUILD)/rails_bad/
+	! $(FLOW_ENV) FLOW_BUILD=$(BUILD)/rails_bad SRAM_GRID_HALO=$(MACRO_HALO) $(OPENROAD) flow/pdn.tcl \
+	    > $(BUILD)/rails_bad/logs/2_5_pdn.log 2>&1
+	grep "Metal1 rails without a via stack" $(BUILD)/rails_bad/logs/2_5_pdn.log
 
 # ----------------------------------------------------------------------------
 # Layout picture

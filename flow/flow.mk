@@ -78,8 +78,13 @@ M5_PITCH           ?= 40
 M5_OFFSET          ?= 4
 SUPPLY_PINS        ?= 5
 SUPPLY_PIN_OVERLAP ?= 12
+# The core grid keeps its via stacks out of this ring round each SRAM; at the
+# instance halo (MACRO_HALO) the stacks of a rail 0.12 um beyond it are lost
+SRAM_GRID_HALO     ?= 18
+# Longest stretch of a Metal1 rail without a via stack of its net
+RAIL_VIA_GAP       ?= 150
 PDN_VARS           := TM1_WIDTH TM1_PITCH TM2_WIDTH TM2_PITCH TM2_SPACING M5_WIDTH M5_PITCH M5_OFFSET \
-                      SUPPLY_PINS SUPPLY_PIN_OVERLAP
+                      SUPPLY_PINS SUPPLY_PIN_OVERLAP SRAM_GRID_HALO RAIL_VIA_GAP
 
 # Placement
 PLACE_DENSITY ?= 0.60

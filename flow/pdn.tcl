@@ -71,10 +71,13 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # ----------------------------------------------------------------------------
 
 # Metal5 straps cross the upright Metal4 supply pins of every SRAM and rise
-# to the TopMetal1 straps above
+# to the TopMetal1 straps above. The core grid leaves out its via stacks in a
+# ring of SRAM_GRID_HALO round each SRAM; at the full instance halo, pdngen
+# dropped every stack of the first rail beyond it, which lies 0.12 um outside
+# the halo above the delay-line SRAMs and the middle row of strips.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
-    -voltage_domains CORE
+    -voltage_domains CORE -halo [lrepeat 4 $::env(SRAM_GRID_HALO)]
 add_pdn_stripe -grid sram -layer Metal5 -width $::env(M5_WIDTH) -pitch $::env(M5_PITCH) \
     -spacing [expr {$::env(M5_PITCH) / 2.0 - $::env(M5_WIDTH)}] -offset $::env(M5_OFFSET)
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
@@ -176,6 +179,60 @@ foreach inst [$block getInsts] {
 }
 if {[llength $open_pins]} {
     error "[llength $open_pins] unconnected supply pins, first [lindex $open_pins 0]"
+}
+
+# Every Metal1 rail reaches a via stack of its net at least every
+# RAIL_VIA_GAP um, ends included. A rail without stacks is still connected
+# through its own length, so check_power_grid passes it, but it drops tens
+# of millivolts.
+proc rail_via_gaps {net max_gap} {
+    set dbu   [$::block getDbUnitsPerMicron]
+    set rails {}
+    set stacks {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal1"} {
+                    dict lappend stacks [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            } elseif {[[$box getTechLayer] getName] eq "Metal1"} {
+                lappend rails [list [$box xMin] [$box yMin] [$box xMax]]
+            }
+        }
+    }
+    set weak {}
+    foreach rail $rails {
+        lassign $rail x0 y x1
+        set points [list $x0]
+        if {[dict exists $stacks $y]} {
+            foreach x [lsort -integer [dict get $stacks $y]] {
+                if {$x >= $x0 && $x <= $x1} { lappend points $x }
+            }
+        }
+        lappend points $x1
+        set gap 0
+        for {set i 1} {$i < [llength $points]} {incr i} {
+            set gap [expr {max($gap, [lindex $points $i] - [lindex $points $i-1])}]
+        }
+        if {$gap > $max_gap * $dbu} {
+            lappend weak [format "%s rail at y %.2f, %.1f to %.1f um: %d stacks, %.1f um without one" \
+                [$net getName] [expr {$y / double($dbu)}] [expr {$x0 / double($dbu)}] \
+                [expr {$x1 / double($dbu)}] [expr {[llength $points] - 2}] [expr {$gap / double($dbu)}]]
+        }
+    }
+    return [list [llength $rails] $weak]
+}
+
+set weak_rails {}
+foreach name {VDD VSS} {
+    lassign [rail_via_gaps [$block findNet $name] $::env(RAIL_VIA_GAP)] count weak
+    puts "PDN: $name has $count Metal1 rails, [llength $weak] with a gap over $::env(RAIL_VIA_GAP) um"
+    set weak_rails [concat $weak_rails $weak]
+}
+if {[llength $weak_rails]} {
+    foreach line $weak_rails { puts "PDN: $line" }
+    error "[llength $weak_rails] Metal1 rails without a via stack every $::env(RAIL_VIA_GAP) um"
 }
 
 # Pins, straps and SRAM supply pins form one connected grid for each net;
