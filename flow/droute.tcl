@@ -24,9 +24,10 @@ set drc_report $build/reports/5_2_route_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args
 
-# Each round of diodes costs another pass of the router
+# Each round of diodes costs another pass of the router. On detailed routes
+# the repair takes one iteration a round (GRT-0121).
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 \
         -ratio_margin $::env(ANTENNA_MARGIN)
     detailed_route {*}$route_args
 }

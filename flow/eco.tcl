@@ -178,7 +178,7 @@ if {$round} {
     set route_args [list -output_drc $build/reports/5_3_route_drc.rpt -verbose 1]
     detailed_route {*}$route_args
     for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-        repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 1 \
             -ratio_margin $::env(ANTENNA_MARGIN)
         detailed_route {*}$route_args
     }

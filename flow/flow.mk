@@ -133,7 +133,9 @@ CLOCK_RC_LAYERS    ?= Metal4 Metal5
 LAYER_ADJUSTMENTS  ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 ANTENNA_DIODE      ?= sg13g2_antennanp
 ANTENNA_ITERATIONS ?= 5
-ANTENNA_MARGIN     ?= 10
+# Margin on the antenna ratio at global route: at 10%, 35 nets still broke the
+# rule after detailed routing (run 006), and each round costs a routing pass
+ANTENNA_MARGIN     ?= 30
 ROUTE_VARS         := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
 
 # ECO: delay of one chain buffer, for chains set without measuring (ns)
