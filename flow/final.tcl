@@ -22,6 +22,26 @@ foreach net {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# The delay chains of the clock stages give each buffer's output net the
+# buffer's own name, which Verilog does not allow within one module: the
+# netlist reader of sign-off stopped on reg_clk_delay_0. Such nets take the
+# suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+            error "net $name shares its name with an instance and cannot be renamed"
+        }
+        incr renamed
+    }
+}
+puts "Renamed $renamed nets that shared an instance's name"
+
+# ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------
 

@@ -20,6 +20,9 @@ TARGET = 53.0
 # longer match the area the outline was sized for.
 LOW, HIGH = 52.0, 54.0
 
+# Die width step of the power grid: five supply pins a net, 110 um straps
+WIDTH_STEP = 550.0
+
 
 def fail(message):
     print(f"UTILIZATION FAIL {message}")
@@ -66,6 +69,25 @@ def main():
     print(f"fill, decap   {fillers:8d}  not counted")
     print(f"core                    {core_area:12.0f} um2")
     print(f"utilization             {utilization:12.2f} %  (target {TARGET:g}%, band {LOW:g} to {HIGH:g}%)")
+
+    # Outline that gives the target: the core needs the routed area over the
+    # target, the die keeps this database's margins round the core. The first
+    # line is the exact 3:2 rectangle. The second keeps the die width a
+    # multiple of WIDTH_STEP, since five supply pins a net lie a fifth of the
+    # width apart on a 110 um strap pitch, and sets the height to suit.
+    die = block.getDieArea()
+    unit = block.getDbUnitsPerMicron()
+    margin_x = (die.dx() - core.dx()) / unit
+    margin_y = (die.dy() - core.dy()) / unit
+    needed = (cell_area + macro_area) / (TARGET / 100.0)
+    # (1.5 h - margin_x) (h - margin_y) = needed, solved for the die height h
+    a, b, c = 1.5, -(1.5 * margin_y + margin_x), margin_x * margin_y - needed
+    height = (-b + (b * b - 4 * a * c) ** 0.5) / (2 * a)
+    print(f"outline {TARGET:g}%    {1.5 * height:8.0f} x {height:6.0f} um die, 3:2, core {needed:10.0f} um2")
+    width = WIDTH_STEP * round(1.5 * height / WIDTH_STEP)
+    height = needed / (width - margin_x) + margin_y
+    print(f"outline {TARGET:g}%    {width:8.0f} x {height:6.0f} um die, width a multiple of {WIDTH_STEP:g} um "
+          f"({width / height:.3f}:1)")
     if routed == 0:
         fail(f"{path} has no routed net, and the target applies to the routed database")
     if not LOW <= utilization <= HIGH:

@@ -137,12 +137,6 @@ from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "reset pins are asynchronous and pass two flip-flops of their own clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "test_mode routes the reset pins straight to the registers for scan"
-
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
@@ -163,3 +157,8 @@ to_ns    = "peak_end_ns"
 what   = "unread_input"
 names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers OKAY (00) or SLVERR (10) only, as the interface specification's register map states, so bit 0 of each response is 0"
