@@ -201,8 +201,10 @@ scan-shift-selftest:
 # ----------------------------------------------------------------------------
 
 # Rebuilds the level from the RTL to GDS, then runs the sign-off command and
-# the project's own checks; hours on this machine
+# the project's own checks; hours on this machine. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) final
-	signoff run $(CONFIG); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	signoff run $(CONFIG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
