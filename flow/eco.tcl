@@ -87,7 +87,7 @@ proc plan_clock_chains {} {
             lappend plan [list clkbuf_0_sram_clock_$side/A $prefix $count]
         }
         foreach name $names {
-            set buffer [[[[[$::block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst] getName]
+            set buffer [[[[[[$::block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst] getName]
             set before [chain_length ${buffer}_trim]
             set count  [planned_length ${buffer}_trim [expr {[sram_lag $name] - $shift}] $::env(SRAM_CLOCK_TOLERANCE)]
             if {$count != $before} {
@@ -118,10 +118,9 @@ proc net_signatures {} {
     return $signatures
 }
 
-# One round: the clock chains are planned on the extracted arrivals and set
-# on placement parasitics, which keeps the estimator out of the state that
-# such edits leave (EST-0104), the extraction is read again, and the repair
-# runs. Only new and resized cells may move during legalization.
+# One round: the clock chains are planned on the extracted arrivals and set,
+# the extraction is read again over a placement estimate for the new chain
+# nets, and the repair runs. Only new and resized cells may move during legalization.
 set before [net_signatures]
 set locked {}
 foreach inst [$block getInsts] {
@@ -137,6 +136,7 @@ set round [expr {$misses || $electrical || [llength $plan]}]
 global_route -start_incremental
 if {$round} {
     if {[llength $plan]} {
+        # The chain stages estimate each new net on placement parasitics
         estimate_parasitics -placement
         foreach entry $plan {
             lassign $entry pin prefix count
@@ -144,6 +144,10 @@ if {$round} {
             puts [format "ECO: %-28s %2d to %2d buffers" $prefix [chain_length $prefix] $count]
             set_delay_chain [[$block findInst $inst_name] findITerm $pin_name] $prefix $count $::env(BALANCE_BUFFER)
         }
+        # A placement estimate after the edits clears the estimator's state
+        # (EST-0104 in repair_design otherwise); the extracted parasitics
+        # then replace it on every net that the edits left alone
+        estimate_parasitics -placement
         foreach corner {slow fast} {
             read_spef -corner $corner $build/5_2_droute.spef
         }
