@@ -207,4 +207,4 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) final
-	signoff run $(CONFIG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	signoff run $(CONFIG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k own-checks || status=1; exit $$status

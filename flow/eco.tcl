@@ -179,6 +179,27 @@ if {$round} {
     }
     puts "ECO: $rerouted nets to route again"
 
+    # The router reads a stored path that ends in an extended point (stubs to
+    # SRAM and port pins) as a diagonal wire and stops (DRT-1010 on 77 nets of
+    # the first full pass), so those nets are routed again as well
+    set extended 0
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        while {[set op [$decoder next]] != 12} {
+            # 5: a point with an extension, 12: the end of the wire
+            if {$op == 5} {
+                odb::dbWire_destroy $wire
+                incr extended
+                break
+            }
+        }
+    }
+    puts "ECO: $extended nets with extended points to route again"
+
     set route_args [list -output_drc $build/reports/5_3_route_drc.rpt -verbose 1]
     detailed_route {*}$route_args
     for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
