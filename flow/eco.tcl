@@ -132,7 +132,10 @@ foreach inst [$block getInsts] {
 
 set plan [plan_clock_chains]
 puts "ECO: [llength $plan] clock chains to change"
-set round [expr {$misses || $electrical || [llength $plan]}]
+set round [expr {$::env(ECO_ROUND) && ($misses || $electrical || [llength $plan])}]
+if {!$::env(ECO_ROUND)} {
+    puts "ECO: round off (ECO_ROUND = 0), the routed database is kept as it is"
+}
 global_route -start_incremental
 if {$round} {
     if {[llength $plan]} {

@@ -140,7 +140,12 @@ ROUTE_VARS         := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS ANTENNA_DIODE
 
 # ECO: delay of one chain buffer, for chains set without measuring (ns)
 BALANCE_STAGE ?= 0.10
-ECO_VARS      := BALANCE_STAGE
+# ECO round on the routed database. A detailed route started in a new session
+# routes the whole design again (486,622 markers after its first pass on the
+# first full pass, about an hour to clear), so the round is off until it
+# moves into the routing session; the stage then extracts and reports only.
+ECO_ROUND     ?= 0
+ECO_VARS      := BALANCE_STAGE ECO_ROUND
 
 # Final database, parasitics and stream
 FILL_CELLS    ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
