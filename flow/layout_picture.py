@@ -38,6 +38,8 @@ cell_layer = picture.layer(2, 0)
 macro_layer = picture.layer(3, 0)
 top_strap_layer = picture.layer(5, 0)
 pin_layer = picture.layer(6, 0)
+metal5_layer = picture.layer(7, 0)
+topmetal1_layer = picture.layer(8, 0)
 
 canvas.shapes(die_layer).insert(top.bbox())
 
@@ -53,10 +55,11 @@ for path in lef_list.split(","):
             elif master and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
                 sizes[master] = (float(words[1]), float(words[3]))
 
-# Standard cells and macros by the size of their master; vias are left out
+# Standard cells and macros by the size of their master; vias and filler
+# cells are left out
 for instance in top.each_inst():
     size = sizes.get(instance.cell.name)
-    if size is None:
+    if size is None or instance.cell.name.startswith("sg13g2_fill"):
         continue
     outline = pya.Box(0, 0, int(round(size[0] / source.dbu)), int(round(size[1] / source.dbu)))
     box = outline.transformed(instance.cplx_trans)
@@ -67,6 +70,14 @@ for instance in top.each_inst():
 
 # Signal pins on the south edge and supply pins on the north edge
 for name, target in (("Metal2.PIN", pin_layer), ("TopMetal2.PIN", top_strap_layer)):
+    for index in source.layer_indexes():
+        if source.get_info(index).name == name:
+            for shape in top.shapes(index).each():
+                canvas.shapes(target).insert(shape.bbox())
+
+# Wires of a routed DEF on the two layers that cross the SRAM field: Metal5
+# (east-west) and TopMetal1 (north-south, with the grid straps)
+for name, target in (("Metal5", metal5_layer), ("TopMetal1", topmetal1_layer)):
     for index in source.layer_indexes():
         if source.get_info(index).name == name:
             for shape in top.shapes(index).each():
@@ -88,6 +99,8 @@ styles = {
     (3, 0): ("#2f4f7f", "#1a2f4f"),
     (5, 0): ("#c0504d", "#c0504d"),
     (6, 0): ("#000000", "#000000"),
+    (7, 0): ("#6a9f58", "#6a9f58"),
+    (8, 0): ("#d08a3c", "#d08a3c"),
 }
 for (layer, datatype), (fill, frame) in styles.items():
     properties = pya.LayerPropertiesNode()
