@@ -44,6 +44,10 @@ Ports, registers, link rules and the arithmetic are defined in the Machakos-DIV
 interface specification, which the reference model and the RTL follow bit for
 bit. They are not repeated here.
 
+The RTL is frozen at commit ``1a42ef3``, after the first full pass to GDS
+(run 007) called for no RTL change. From then on an RTL change needs a reason
+from a report, a review row or a failing test, and names it.
+
 2 Units and pipeline
 ====================
 
@@ -443,7 +447,11 @@ a functional register in both modes.
 6.1 Outline and area
 --------------------
 
-The outline is 2,750 x 1,838 um, a 3:2 rectangle, as set in the flow. The core
+The outline is 2,750 x 1,838 um, a 3:2 rectangle, as set in the flow, and
+is proposed as the fixed outline from the first full pass (run 007): its
+routed cells and macros fill 53.08% of the core. The own utilization check
+gives 2,755 x 1,837 um as the exact 3:2 outline for 53%, or 2,750 x 1,840 um
+with the die width kept a multiple of the 550 um supply pin spacing. The core
 lies 20 um inside the die, snapped to the site and row grid, at (20.16, 22.68)
 to (2,729.76, 1,814.40) um, an area of 4.855 mm². The first outline, on which
 run 001 was placed, was 2,750 x 1,830 um. All 260 signal pins sit on the south
@@ -465,7 +473,8 @@ grows through the flow.
    Placed, with scan, port buffers, electrical      0.958             run 001, first outline
    repair and one tie cell for each tied pin
    Clock trees and timing repair                    1.013             run 002, placement parasitics
-   Final routed database                            not yet measured
+   Final routed database                            0.966             run 007, 61,062 cells, fill
+                                                                      left out
    ===============================================  ================  ===============================
 
 Scan adds 0.105 mm², 14.5 um² for each of the 7,209 flip-flops. In run 001 the
@@ -820,10 +829,10 @@ typical corner of the cells and SRAMs, so it is an estimate.
                                                                     macros)                             ``reports/1_synth_cells.rpt``
    Synthesized area (mm²)              0.80 cells, 2.41 with        0.735 cells (flip-flops 0.353),     ``make synth``, TAPS = 8
                                        macros                       2.345 with macros
-   Cell area, final routed (mm²)       1.02 to 1.08                 not yet measured                    final routed database
+   Cell area, final routed (mm²)       1.02 to 1.08                 0.966 (61,062 cells)                run 007, own utilization check
    Utilization, placed                                              53.1% on 2,750 x 1,830 um, before   run 001
                                                                     the clock trees
-   Utilization, final routed           53%                          not yet measured                    own utilization check
+   Utilization, final routed           53%                          53.08% on 2,750 x 1,838 um          run 007, own utilization check
    Slot, TAPS = 8 (cycles)             about 95                     93                                  RTL simulation of ``adapt_engine``
    Slot, TAPS = 12 (cycles)            116                          113                                 RTL simulation of ``adapt_engine``
    Slot, TAPS = 16 (cycles)            148                          145                                 RTL simulation of ``adapt_engine``
@@ -835,13 +844,15 @@ typical corner of the cells and SRAMs, so it is an estimate.
    ``symbol_latency_cycles``, D = 18                                104,151                             bench ``+test=workload``
    Symbol latency, D = 511 (cycles)    about 204,400 at 160 cycles  150,986 at 95 cycles a pair         bench ``+test=delay +d=511``
                                        a pair
-   SRAM clock lead, slow corner (ns)   0.3 to 0.5                   0.35 to 0.48                        clock stage ``4_3_repair``, before
-                                                                                                        routing
+   SRAM clock lead, slow corner (ns)   0.3 to 0.5                   0.35 to 0.48 before routing;        clock stage ``4_3_repair``; own
+                                                                    0.295 to 0.620 routed, ten outside  clock report, run 007
    Scan                                every flip-flop, 8 chains    7,209 ``sg13g2_sdfrbpq_1`` in 8     stitch stage ``3_2_stitch``
                                                                     chains
    Peak power, estimate (mW)           50                           154 at 10% activity, typical        OpenSTA on the placed netlist
                                                                     corner
-   Peak power, sign-off (mW)           150 (grid sizing)            not yet measured                    sign-off power
-   IR drop at peak, worst rail         about 1.2%                   not yet measured                    sign-off IR
+   Peak power, sign-off (mW)           150 (grid sizing)            78.1, typical corner, workload      sign-off power, run 007
+                                                                    peak window
+   IR drop at peak, worst rail         about 1.2%                   VDD 1.69% (20.3 mV) on a rail       sign-off IR, run 007
+                                                                    without via stacks; 5.0 mV average
    EM at 1.25 x peak, worst segment    about 20% of the LEF limit   not yet measured                    EM check
    ==================================  ===========================  ==================================  ===================================
