@@ -854,5 +854,7 @@ typical corner of the cells and SRAMs, so it is an estimate.
                                                                     peak window
    IR drop at peak, worst rail         about 1.2%                   VDD 1.69% (20.3 mV) on a rail       sign-off IR, run 007
                                                                     without via stacks; 5.0 mV average
-   EM at 1.25 x peak, worst segment    about 20% of the LEF limit   not yet measured                    EM check
+   EM at 1.25 x peak, worst segment    about 20% of the LEF limit   Metal1 at 76% of the LEF limit      own EM check, run 007
+                                                                    (1.27 of the allowance) on a rail
+                                                                    without via stacks; TopMetal1 8%
    ==================================  ===========================  ==================================  ===================================

@@ -56,6 +56,25 @@ Sign-off (``signoff run``, whole, on the copy)::
          fail drop/VDD: 1.6883 % (at most 1.6), 20.3 mV at clkbuf_3_1_0_core_clk_regs (646.32, 533.487)
    PASS  power        4 of 4 items passed, 1548 s           (78.1 mW, typical corner)
    PASS  gatesim      24 of 24 items passed, 994 s
+   PASS  lvs          13 of 13 items passed, 2039 s
+   FAIL  rtl          5 of 6 items passed, 2185 s
+         fail registers: 1114 of 6629 registers' next states differ from the RTL: u_channel_estimator.operand_a[0], ...
+         note: 559 registers of the RTL have no partner: u_adapt_engine.u_host_regen.line[21][30], ...
+         note: 507 registers of the final netlist have no partner: _83756_, pair_position[0], ...
+   PASS  drc          3 of 3 items passed, 5761 s
+         note: density was not checked
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for machakos_div: run once with --record, and commit it
+   SIGNOFF FAIL machakos_div (not signed off): 24 passed; failed: rtl, ir, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+   real	96m13.695s
+
+Own EM check on the run's currents, at 1.25 times peak::
+
+   VDD worst segment Metal1 (1009.07 532.98) to (1011.36 532.98), 0.254 mA over 0.44 um, 0.5773 of 0.600 mA/um, ratio 0.962
+   VSS worst segment Metal1 (1858.78 1421.28) to (1859.30 1421.28), 0.336 mA over 0.44 um, 0.7628 of 0.600 mA/um, ratio 1.271
+   VDD worst via     TopVia2 (2337.50 1808.40), 17.663 mA over 36 cuts, 0.4906 of 6.000 mA/cut, ratio 0.082
+   VSS IR drop 13.10 mV (1.091%) at peak, 16.38 mV (1.364%) at 1.25 x peak of 1.201 V against 2%
+   EM_CHECK FAIL VSS Metal1 at 1.27 of the allowed density
 
 Own clock report on the final database (slow corner)::
 
@@ -88,7 +107,21 @@ outside the 0.3 to 0.5 ns window.
 
 The VDD drop is the grid fault found before routing: the first rail above
 the delay-line SRAMs has no via stack over 990 um. Sign-off reads 20.3 mV
-(1.69%) there, against about 5 mV (0.4%) on average.
+(1.69%) there, against about 5 mV (0.4%) on average. The same two rails,
+fed along their own Metal1, carry the worst current densities of the EM
+check: 1.27 times the allowance on VSS and 0.96 on VDD. Every other layer
+stays under 0.3 of its allowance.
+
+The rtl check fails on names, not on function as far as the other checks
+see: flattening names many registers after the top-level nets they drive
+(``u_input_join.pair_position`` becomes ``pair_position``), so 559 RTL
+registers find no partner, and the registers fed by them cannot be matched
+from equal start states. The final netlist equals the synthesised one
+(equiv) and passes the bench (gatesim). Synthesis is to keep register names
+(split nets and rename the flip-flops' outputs before mapping).
+
+DRC and LVS pass; sign-off's DRC leaves density out. The whole run took
+96 minutes, of which DRC 96 minutes in parallel with the rest.
 
 Fix
 ===
@@ -114,7 +147,9 @@ Table 1 gives the figures of the probe.
    Setup WNS, slow, func (ns)            -1.915 (114 endpoints, TNS -53.8)
    Hold WNS, fast, func (ns)             -0.108 (61 endpoints)
    Slew, capacitance (slow, pins over)   234, 100
-   IR drop, VDD / VSS                    1.69% / within 1.6%
+   IR drop, VDD / VSS                    1.69% / 1.09%
+   EM, worst Metal1 (of the allowance)   VDD 0.96, VSS 1.27
+   DRC, LVS                              pass, pass
    Power, workload peak window (mW)      78.1 (typical corner)
    Router markers                        0
    Utilization, final                    53.08% (966,451 um² of cells)
