@@ -121,7 +121,8 @@ from equal start states. The final netlist equals the synthesised one
 (split nets and rename the flip-flops' outputs before mapping).
 
 DRC and LVS pass; sign-off's DRC leaves density out. The whole run took
-96 minutes, of which DRC 96 minutes in parallel with the rest.
+96 minutes; its DRC decks, which ran beside the other checks from the start,
+took 5,761 s of them.
 
 Fix
 ===

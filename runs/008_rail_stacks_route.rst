@@ -59,7 +59,10 @@ yet known: the router writes its marker report only at the end.
 State at the end of the session
 ===============================
 
-The detailed route had not ended when the session's work was landed, so run
-008 has no routed database, no sign-off run and no figures beyond global
-route. The next pass reads the router's marker report, and judges the
-antenna margin against the markers at global route.
+The detailed route was stopped in its 61st iteration, about three and a half
+hours after it began, since it had not converged for 40 iterations. Run 008
+therefore has no routed database, no sign-off run and no figures beyond
+global route. The next pass judges the antenna margin against the markers:
+it routes once at the margin of 10% with the new grid, which separates the
+two changes, and keeps the router's marker report of an iteration limit
+short enough to read.

@@ -6,4 +6,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_
 005,2026-12-20,39a21a9,5_1_groute,-1.778,-31.737,-0.089,0,,,,global route before repair; stage stopped on EST-0104 after rebalancing the delay chains
 006,2026-12-20,39a21a9 + antenna order,5_1_groute,-0.008,-0.008,0.050,0,,966016,53.07,antennas before the last repair; clock chains rebalanced on global route parasitics; SRAM lead 0.39 to 0.61 ns
 007,2026-12-21,766e1dd grid; scripts of ee3cc02 from 6_final,6_final + whole sign-off,-1.915,-53.800,-0.108,0,0,966451,53.08,"first routed GDS; sign-off timing at the slow corner with max RC; no ECO round; router markers 0; VDD drop 1.69%; see 007_first_routed_pass.rst"
-008,2026-12-21,001a04a,5_2_droute (not ended),-0.007,-0.007,0.050,0,6 to 36 (iterations 20 to 59),966326,53.07,"grid with every rail's via stacks; antenna margin 30%; global-route figures; detailed route oscillating on Metal4 to TopMetal1; see 008_rail_stacks_route.rst"
+008,2026-12-21,001a04a,5_2_droute (stopped at iteration 61),-0.007,-0.007,0.050,0,6 to 36 (iterations 20 to 59),966326,53.07,"grid with every rail's via stacks; antenna margin 30%; global-route figures; detailed route oscillating on Metal4 to TopMetal1; see 008_rail_stacks_route.rst"
