@@ -124,6 +124,15 @@ DRC and LVS pass; sign-off's DRC leaves density out. The whole run took
 96 minutes; its DRC decks, which ran beside the other checks from the start,
 took 5,761 s of them.
 
+Sign-off's antenna check reads an SRAM only as its LEF abstract, which has
+no antenna values. A stricter copy of the kit's antenna deck, which counts no
+diode that only a higher metal joins, ran on the GDS of this run as a
+scratch run (29 minutes, not part of sign-off or of make). It marks one gate,
+inside the delay-line SRAM ``u_delay_line.u_branch0_ram`` at (500.8, 327.2)
+um next to its pin edge, with a cumulative ratio of 175.7 and no diode
+(rules Ant.b of Metal3 to TopMetal2). It stands as a listed weakness: the
+net that reaches it is to get a diode beside the SRAM pin.
+
 Fix
 ===
 
