@@ -772,8 +772,9 @@ each and the check that holds it.
 
 Sign-off is the installed ``signoff`` command, run as ``signoff run
 signoff/machakos_div.toml``, whose configuration includes the locked limits in
-``signoff/machakos_div.limits.toml``. CI runs the lock, design and bench checks
-and ``signoff run --early`` on the placed database in both modes. The
+``signoff/machakos_div.limits.toml``. CI runs the lock, design, bench, mutant
+and coverage checks and ``signoff run --early`` on the placed database in both
+modes. The
 whole run rebuilds the block from a clean checkout to GDS and runs the command
 together with the project's own checks.
 
