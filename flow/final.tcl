@@ -25,10 +25,10 @@ foreach net {VDD VSS} {
 # Net names
 # ----------------------------------------------------------------------------
 
-# The delay chains of the clock stages give each buffer's output net the
-# buffer's own name, which Verilog does not allow within one module: the
-# netlist reader of sign-off stopped on reg_clk_delay_0. Such nets take the
-# suffix _net.
+# A net named as an instance is not allowed in one Verilog module (the
+# netlist reader of sign-off stopped on reg_clk_delay_0 of the first full
+# pass, before the delay chains named their nets apart). Any such net takes
+# the suffix _net.
 set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]

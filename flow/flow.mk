@@ -120,32 +120,52 @@ CTS_VARS             := CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_
                         CTS_BUFFER_DISTANCE BALANCE_BUFFER BALANCE_TOLERANCE SRAM_CLOCK_BUFFER SRAM_CLOCK_EARLY SRAM_CLOCK_TOLERANCE \
                         SRAM_TAP_RADIUS MACRO_HALO CLOCK_RC_LAYERS CLOCK_LAYERS
 
-# Timing repair after the tree (ns)
+# Timing repair after the tree (ns); margins on slew and capacitance (%) at
+# global route, whose estimate falls short of the extracted wires of long
+# nets over the SRAM field (run 007: 234 slew and 100 capacitance misses)
 SETUP_MARGIN  ?= 0.10
 HOLD_MARGIN   ?= 0.05
-REPAIR_VARS   := SETUP_MARGIN HOLD_MARGIN
+GROUTE_SLEW_MARGIN ?= 20
+GROUTE_CAP_MARGIN  ?= 20
+REPAIR_VARS   := SETUP_MARGIN HOLD_MARGIN GROUTE_SLEW_MARGIN GROUTE_CAP_MARGIN
 
 # Routing: clock layers, global route capacity taken off each layer,
 # antenna repair
-ROUTE_THREADS      ?= 8
+ROUTE_THREADS      ?= 12
 CLOCK_LAYERS       ?= Metal4-TopMetal1
 CLOCK_RC_LAYERS    ?= Metal4 Metal5
 LAYER_ADJUSTMENTS  ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 ANTENNA_DIODE      ?= sg13g2_antennanp
 ANTENNA_ITERATIONS ?= 5
-# Margin on the antenna ratio at global route: at 10%, 35 nets still broke the
-# rule after detailed routing (run 006), and each round costs a routing pass
-ANTENNA_MARGIN     ?= 30
-ROUTE_VARS         := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
+# Margin on the antenna ratio: at 30% (run 008) the jumpers that lift wires
+# to the upper layers kept the detailed route between 6 and 36 markers on
+# Metal4 to TopMetal1 for 40 iterations; at 10% (run 006) it reached none by
+# its 18th iteration and one diode round mended the last two nets
+ANTENNA_MARGIN     ?= 10
+# Iterations of each detailed route call (the router's own default is 64)
+DROUTE_END_ITER    ?= 40
+ROUTE_VARS         := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN \
+                      DROUTE_END_ITER
 
-# ECO: delay of one chain buffer, for chains set without measuring (ns)
-BALANCE_STAGE ?= 0.10
-# ECO round on the routed database. A detailed route started in a new session
-# routes the whole design again (486,622 markers after its first pass on the
-# first full pass, about an hour to clear), so the round is off until it
-# moves into the routing session; the stage then extracts and reports only.
-ECO_ROUND     ?= 0
-ECO_VARS      := BALANCE_STAGE ECO_ROUND
+# ECO round in the routing session, on extracted parasitics. A detailed route
+# started in a new session routes the whole design again (486,622 markers
+# after its first pass on the first full pass), so the round runs where the
+# router ran and takes up only the nets it changed.
+# BALANCE_STAGE: delay of one chain buffer, for chains set without measuring (ns)
+# RC_CORNER_SCALES: capacitance scale of the extracted SPEF at each corner, as
+#   the sign-off timing reads it (max RC slow, min RC fast)
+# CLOCK_SLEW_TARGET: sink slew at the slow corner above which a tree buffer is
+#   sized up (ns)
+# ECO_*_MARGIN: repair margins (%, and ns for setup)
+BALANCE_STAGE     ?= 0.10
+ECO_ROUND         ?= 1
+RC_CORNER_SCALES  ?= slow 1.12 fast 0.88
+CLOCK_SLEW_TARGET ?= 0.15
+ECO_SLEW_MARGIN   ?= 10
+ECO_CAP_MARGIN    ?= 10
+ECO_SETUP_MARGIN  ?= 0.05
+ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+                     ECO_SETUP_MARGIN
 
 # Final database, parasitics and stream
 FILL_CELLS    ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -213,8 +233,8 @@ $(eval $(call flow_stamp,4_1_cts,$(FLOW_STAMPS)/3_4_place.hash flow/cts.tcl $(CO
 $(eval $(call flow_stamp,4_2_sram,$(FLOW_STAMPS)/4_1_cts.hash flow/sram_clocks.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(CTS_VARS)))
 $(eval $(call flow_stamp,4_3_repair,$(FLOW_STAMPS)/4_2_sram.hash flow/repair.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(REPAIR_VARS)))
 $(eval $(call flow_stamp,5_1_groute,$(FLOW_STAMPS)/4_3_repair.hash flow/groute.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS)))
-$(eval $(call flow_stamp,5_2_droute,$(FLOW_STAMPS)/5_1_groute.hash flow/droute.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS)))
-$(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS) RCX_RULES))
+$(eval $(call flow_stamp,5_2_droute,$(FLOW_STAMPS)/5_1_groute.hash flow/droute.tcl flow/eco_round.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS) $(CTS_VARS) RCX_RULES))
+$(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ECO_VARS) RCX_RULES))
 $(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_3_eco.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS)))
 $(eval $(call flow_stamp,7_handoff,$(FLOW_STAMPS)/6_final.hash flow/handoff.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) constraints/shift.sdc,$(FINAL_VARS)))
 

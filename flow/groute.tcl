@@ -80,7 +80,7 @@ estimate_parasitics -global_routing
 # Slew, capacitance and the last setup and hold misses, with the changed
 # nets routed again incrementally
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt

@@ -22,8 +22,15 @@ foreach lib $::env(MACRO_SLOW_LIBS) {
 read_slang --top $::env(DESIGN) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
-# Generic synthesis
-synth -top $::env(DESIGN) -flatten {*}$::env(SYNTH_OPTIONS)
+# Generic synthesis. Before flattening, the wire each register drives is
+# marked, so that the flattened net, and the flip-flop named after it below,
+# keeps the register's own name (u_input_join.pair_position) rather than the
+# name of the top-level net it drives (pair_position); output ports keep
+# their names.
+synth -top $::env(DESIGN) -run begin:coarse
+yosys proc
+yosys setattr -set rtl_register 1 {t:$*dff*} {%x:+[Q]} {t:$*dff*} %d
+synth -top $::env(DESIGN) -flatten {*}$::env(SYNTH_OPTIONS) -run coarse:
 opt_clean -purge
 
 # Register names follow the RTL so that equivalence and scan reports read well

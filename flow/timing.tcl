@@ -219,7 +219,10 @@ proc set_delay_chain {iterm prefix count cell {location {}}} {
         set index [llength $chain]
         set feed  [$iterm getNet]
         set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_$index]
-        set net   [odb::dbNet_create $block ${prefix}_$index]
+        # The net takes a name of its own: a net named as an instance is read
+        # as that instance's pin in a SPEF (STA-1652) and is not allowed in
+        # one Verilog module
+        set net   [odb::dbNet_create $block ${prefix}_${index}_net]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $feed
@@ -342,5 +345,44 @@ proc balance_sram_clocks {} {
             balance_delay_chain [[$buffer getInst] findITerm A] [[$buffer getInst] getName]_trim \
                 $::env(BALANCE_BUFFER) [list sram_lag $name] $::env(SRAM_CLOCK_TOLERANCE)
         }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics as sign-off reads them
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database it runs on, so it
+# runs in a session of its own on a stored copy (flow/extract.tcl), with the
+# cut resistances of the technology LEF. The raw SPEF is read at each corner
+# with its capacitance unit scaled as the sign-off timing scales it: 1.12 at
+# the slow corner (max RC) and 0.88 at the fast corner (min RC).
+proc read_extracted {odb spef} {
+    set ::env(EXTRACT_ODB)  $odb
+    set ::env(EXTRACT_SPEF) $spef
+    if {[catch {exec openroad -threads 1 -no_init -exit flow/extract.tcl >& [file rootname $spef].log} message]} {
+        error "extraction of $odb failed, see [file rootname $spef].log: $message"
+    }
+    foreach {corner scale} $::env(RC_CORNER_SCALES) {
+        set scaled [file rootname $spef]_$corner.spef
+        set in  [open $spef]
+        set out [open $scaled w]
+        set done 0
+        while {[gets $in line] >= 0} {
+            if {!$done && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit name]} {
+                set line "*C_UNIT [expr {$unit * $scale}] $name"
+                set done 1
+                puts $out $line
+                fcopy $in $out
+                break
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {!$done} {
+            error "$spef has no *C_UNIT line"
+        }
+        read_spef -corner $corner $scaled
     }
 }

@@ -1,0 +1,170 @@
+# ============================================================================
+# eco_round.tcl
+# One ECO round on a detailed route, in the routing session
+# ============================================================================
+
+# A detailed route started in a new session routes the whole design again,
+# so the round runs in the session that routed: the changed nets are then
+# all that the router takes up again. Timing is read from extracted
+# parasitics scaled per corner as the sign-off timing scales them.
+
+# ----------------------------------------------------------------------------
+# Clock chains in one step
+# ----------------------------------------------------------------------------
+
+# New nets cannot be measured before they are routed, so every chain is
+# planned at once from the extracted arrivals: the reg_clk chain, the chain
+# of each SRAM subtree, and each SRAM trim less what its group's chain moves.
+# Each plan entry is a clock pin, a chain prefix and a new length.
+proc chain_length {prefix} {
+    set block [ord::get_db_block]
+    for {set count 0} {[$block findInst ${prefix}_$count] ne "NULL"} {incr count} {}
+    return $count
+}
+
+proc planned_length {prefix lag tolerance} {
+    set count [chain_length $prefix]
+    if {abs($lag) <= $tolerance} {
+        return $count
+    }
+    expr {max(0, $count + round($lag / $::env(BALANCE_STAGE)))}
+}
+
+proc plan_clock_chains {} {
+    set block [ord::get_db_block]
+    set plan {}
+    set net [[$block findBTerm reg_clk] getNet]
+    while {1} {
+        set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        if {![string match reg_clk_delay_* [[$load getInst] getName]]} break
+        set net [[[$load getInst] findITerm X] getNet]
+    }
+    set count [planned_length reg_clk_delay [reg_clk_lag] $::env(BALANCE_TOLERANCE)]
+    if {$count != [chain_length reg_clk_delay]} {
+        lappend plan [list [[$load getInst] getName]/A reg_clk_delay $count]
+    }
+
+    set ::targets [sram_targets]
+    dict for {side names} [sram_groups] {
+        set prefix sram_clock_delay_$side
+        set before [chain_length $prefix]
+        set count  [planned_length $prefix [group_lag $names] $::env(SRAM_CLOCK_TOLERANCE)]
+        set shift  [expr {($count - $before) * $::env(BALANCE_STAGE)}]
+        if {$count != $before} {
+            lappend plan [list clkbuf_0_sram_clock_$side/A $prefix $count]
+        }
+        foreach name $names {
+            set buffer [[[[[[$block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst] getName]
+            set before [chain_length ${buffer}_trim]
+            set count  [planned_length ${buffer}_trim [expr {[sram_lag $name] - $shift}] $::env(SRAM_CLOCK_TOLERANCE)]
+            if {$count != $before} {
+                lappend plan [list $buffer/A ${buffer}_trim $count]
+            }
+        }
+    }
+    return $plan
+}
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# Tree buffers whose sinks see more than CLOCK_SLEW_TARGET at the slow
+# corner move one size up (the sign-off bar is 150 ps at the typical corner,
+# where slews are about a fifth lower)
+proc upsize_slow_clock_drivers {} {
+    set block [ord::get_db_block]
+    set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set changed 0
+    foreach port {core_clk reg_clk} {
+        foreach net [clock_nets $port 1] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst   [$driver getInst]
+            set master [[$inst getMaster] getName]
+            set index  [lsearch -exact $sizes $master]
+            if {$index < 0 || $index == [llength $sizes] - 1} continue
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst > $::env(CLOCK_SLEW_TARGET)} {
+                replace_cell $inst [lindex $sizes [expr {$index + 1}]]
+                puts [format "ECO: %-40s %s to %s (sink slew %.3f ns)" [$inst getName] $master \
+                          [lindex $sizes [expr {$index + 1}]] $worst]
+                incr changed
+            }
+        }
+    }
+    return $changed
+}
+
+# ----------------------------------------------------------------------------
+# Round
+# ----------------------------------------------------------------------------
+
+proc corner_misses {} {
+    set misses 0
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            if {[sta::worst_slack_scene [sta::find_scene $corner] $delay] < 0} {
+                incr misses
+            }
+        }
+    }
+    return $misses
+}
+
+# tag names the stored copy, its SPEF and the reports; route_args are the
+# detailed router's
+proc eco_round {tag route_args} {
+    set block [ord::get_db_block]
+    set build $::build
+    write_db $build/${tag}_routed.odb
+    read_extracted $build/${tag}_routed.odb $build/$tag.spef
+    report_corner_slack $build/reports/${tag}_slack_before.rpt
+    report_sram_clocks  $build/reports/${tag}_sram_clocks_before.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+        > $build/reports/${tag}_timing_before.rpt
+    report_check_types -max_slew -max_capacitance -violators >> $build/reports/${tag}_timing_before.rpt
+
+    set misses [corner_misses]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set plan [plan_clock_chains]
+    puts "ECO: $misses corner checks with negative slack, $electrical electrical violations,\
+          [llength $plan] clock chains to change"
+
+    global_route -start_incremental
+    # A placement estimate clears the estimator's state (EST-0104 in
+    # repair_design otherwise); the extracted parasitics then replace it on
+    # every net that they cover, and new nets keep the estimate
+    estimate_parasitics -placement
+    foreach entry $plan {
+        lassign $entry pin prefix count
+        lassign [split $pin /] inst_name pin_name
+        puts [format "ECO: %-28s %2d to %2d buffers" $prefix [chain_length $prefix] $count]
+        set_delay_chain [[$block findInst $inst_name] findITerm $pin_name] $prefix $count $::env(BALANCE_BUFFER)
+    }
+    if {[llength $plan]} {
+        estimate_parasitics -placement
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/${tag}_$corner.spef
+    }
+    puts "ECO: [upsize_slow_clock_drivers] clock buffers sized up"
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+        -repair_tns 100 -verbose
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $build/reports/${tag}_congestion.rpt
+
+    # The router takes up the nets that the round changed
+    detailed_route {*}$route_args
+    for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+        detailed_route {*}$route_args
+    }
+}
