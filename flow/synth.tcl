@@ -27,9 +27,22 @@ hierarchy -check -top $::env(DESIGN)
 # keeps the register's own name (u_input_join.pair_position) rather than the
 # name of the top-level net it drives (pair_position); output ports keep
 # their names.
+#
+# Register arrays are mapped to flip-flops at once, word by word as the RTL
+# names them: inside synth, memory_share and opt_mem_widen widened the host
+# regenerator's line by 8 and mapped it back as registers of 256 bits, whose
+# bit names collided with other bits of the RTL (run 010). Every flip-flop is
+# then split into single bits and kept, so that neither opt_merge nor the FSM
+# recoder merges or recodes registers: the unreset operand-source register of
+# the channel estimator was recoded one-hot with a guessed reset state
+# (run 010). The two cost 47 flip-flops.
 synth -top $::env(DESIGN) -run begin:coarse
 yosys proc
+yosys memory_collect
+yosys memory_map
 yosys setattr -set rtl_register 1 {t:$*dff*} {%x:+[Q]} {t:$*dff*} %d
+yosys simplemap {t:$*dff*}
+yosys setattr -set keep 1 {t:$_*DFF*}
 synth -top $::env(DESIGN) -flatten {*}$::env(SYNTH_OPTIONS) -run coarse:
 opt_clean -purge
 
