@@ -122,5 +122,20 @@ The ECO round was repairing and about to route again in the same window when
 the session's records were written; its outcome is not part of this record.
 A copy of the routed database before the round (``5_2_eco_routed.odb``) was
 taken through the final and stream stages by hand (183 s) and the whole
-sign-off was started on it with a scratch configuration; it had not ended
-either. Run 011 tested a Metal5 blockage over the macro; it did not remove the hot spot.
+sign-off was started on it with a scratch configuration
+(``signoff run ... -j 10``); it had not ended either. The checks that had
+ended after 33 minutes::
+
+   PASS  lock, design, size, structure, placement, bench, antenna, grid, crossings, coverage,
+         equiv, parasitics, corners, constrained, exceptions, sdc, macros, gatesim (24 of 24), power
+   OPEN  slack   fail setup/func/slow_1p08V_125C: -1.1638 ns (at least 0), ... 491 of 15855 endpoints miss, by 157.2 ns in all
+                 fail hold/func/fast_1p32V_m40C: -0.228 ns (at least 0), u_domain_bridge.twiddle_wdata[6]$_SDFFE_PN0P_/Q to u_fft_engine.u_twiddle_ram.u_macro/A_DIN[6]; 173 of 15851 endpoints miss
+   OPEN  electrical  fail slew/func/slow_1p08V_125C: 132 pins over; worst place23416/A 3.644 ns (at most 2.507)
+                     fail capacitance/func/slow_1p08V_125C: 70 pins over; worst place22665/X 408.8 fF (at most 300)
+   OPEN  clocks  fail slew/func/typ_1p20V_25C: 234.22 ps (at most 150), u_fft_buffers.capture[430]$_DFF_P_/CLK; 3 of 7209 pins over
+   FAIL  routing fail rules/Short/Metal4: 4 ... VDD and u_adapt_engine.ram_read_data[20] at 1202.400 324.733 um
+                 fail shorts: 8 shorts: VDD to u_adapt_engine.ram_read_data[20] on Metal4 at 1202.400 324.710 um, ...
+
+The sign-off timing equals the flow's own extraction before the ECO round
+to the picosecond (-1.1638 ns, 491 endpoints). The routing misses are the
+router's markers over the weight SRAM, which had moved to x = 1,159 to 1,209 um by the end of the fourth call. Run 011 tested a Metal5 blockage over the macro; it did not remove the hot spot.
