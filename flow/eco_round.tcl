@@ -71,11 +71,13 @@ proc plan_clock_chains {} {
 
 # Tree buffers whose sinks see more than CLOCK_SLEW_TARGET at the slow
 # corner move one size up (the sign-off bar is 150 ps at the typical corner,
-# where slews are about a fifth lower)
+# where slews are about a fifth lower). The edits are decided on the
+# extracted parasitics and made once the round has left them (apply_clock_edits):
+# an edit on a net that a SPEF covers stops the estimator (EST-0104).
 proc upsize_slow_clock_drivers {} {
     set block [ord::get_db_block]
     set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-    set changed 0
+    set edits {}
     foreach port {core_clk reg_clk} {
         foreach net [clock_nets $port 1] {
             set driver [$net getFirstOutput]
@@ -91,14 +93,74 @@ proc upsize_slow_clock_drivers {} {
                 set worst [expr {max($worst, [get_property $pin slew_max])}]
             }
             if {$worst > $::env(CLOCK_SLEW_TARGET)} {
-                replace_cell $inst [lindex $sizes [expr {$index + 1}]]
+                lappend edits [list upsize [$inst getName] [lindex $sizes [expr {$index + 1}]]]
                 puts [format "ECO: %-40s %s to %s (sink slew %.3f ns)" [$inst getName] $master \
                           [lindex $sizes [expr {$index + 1}]] $worst]
-                incr changed
             }
         }
     }
-    return $changed
+    return $edits
+}
+
+# Tree buffers already at the largest size whose sinks still see more than
+# CLOCK_SPLIT_SLEW at the slow corner drive a net too long for any buffer:
+# run 009 had level-7 nets of the core tree 600 to 850 um long, crossing the
+# SRAM rows to leaves in channel A. The loads farther from the driver than
+# the median move to a new buffer at their centroid.
+proc split_slow_clock_nets {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set edits {}
+    foreach port {core_clk reg_clk} {
+        foreach net [clock_nets $port 1] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+            lassign [$inst getLocation] dx dy
+            set worst 0.0
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $name $x $y]
+            }
+            if {$worst <= $::env(CLOCK_SPLIT_SLEW) || [llength $loads] < 2} continue
+            set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+            set sx 0.0
+            set sy 0.0
+            foreach load $far {
+                set sx [expr {$sx + [lindex $load 2]}]
+                set sy [expr {$sy + [lindex $load 3]}]
+            }
+            set cx [expr {$sx / [llength $far] / $dbu}]
+            set cy [expr {$sy / [llength $far] / $dbu}]
+            set index [llength $edits]
+            lappend edits [list split [lmap load $far {lindex $load 1}] $cx $cy]
+            puts [format "ECO: %-40s split, %d of %d loads to clock_split_%d at (%.1f, %.1f) (sink slew %.3f ns)" \
+                      [$net getName] [llength $far] [llength $loads] $index $cx $cy $worst]
+        }
+    }
+    return $edits
+}
+
+proc apply_clock_edits {edits} {
+    set index 0
+    foreach edit $edits {
+        switch [lindex $edit 0] {
+            upsize {
+                replace_cell [lindex $edit 1] [lindex $edit 2]
+            }
+            split {
+                lassign $edit kind pins cx cy
+                insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -location [list $cx $cy] \
+                    -buffer_name clock_split_$index -net_name clock_split_${index}_net
+            }
+        }
+        incr index
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -135,6 +197,8 @@ proc eco_round {tag route_args} {
     set plan [plan_clock_chains]
     puts "ECO: $misses corner checks with negative slack, $electrical electrical violations,\
           [llength $plan] clock chains to change"
+    set upsizes [upsize_slow_clock_drivers]
+    puts "ECO: [llength $upsizes] clock buffers to size up"
 
     global_route -start_incremental
     # A placement estimate clears the estimator's state (EST-0104 in
@@ -147,13 +211,23 @@ proc eco_round {tag route_args} {
         puts [format "ECO: %-28s %2d to %2d buffers" $prefix [chain_length $prefix] $count]
         set_delay_chain [[$block findInst $inst_name] findITerm $pin_name] $prefix $count $::env(BALANCE_BUFFER)
     }
-    if {[llength $plan]} {
-        estimate_parasitics -placement
-    }
+    apply_clock_edits $upsizes
+    estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $build/${tag}_$corner.spef
     }
-    puts "ECO: [upsize_slow_clock_drivers] clock buffers sized up"
+    # Nets still too slow behind the largest buffer: decided on the extracted
+    # parasitics after the upsizing, made on a fresh estimate
+    set splits [split_slow_clock_nets]
+    puts "ECO: [llength $splits] clock nets to split"
+    if {[llength $splits]} {
+        estimate_parasitics -placement
+        apply_clock_edits $splits
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build/${tag}_$corner.spef
+        }
+    }
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
         -repair_tns 100 -verbose

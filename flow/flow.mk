@@ -60,7 +60,8 @@ CHANNEL_A     ?= 220
 ROW_GAP       ?= 10
 SOUTH_ROW_Y   ?= 300
 SOUTH_GAP     ?= 20
-MACRO_VARS    := MACRO_HALO COLUMN_GAP CHANNEL_A ROW_GAP SOUTH_ROW_Y SOUTH_GAP
+WEIGHT_ORIENT ?= MX
+MACRO_VARS    := MACRO_HALO COLUMN_GAP CHANNEL_A ROW_GAP SOUTH_ROW_Y SOUTH_GAP WEIGHT_ORIENT
 
 # Signal pins
 PIN_LAYER       ?= Metal2
@@ -76,6 +77,7 @@ TM2_SPACING        ?= 6
 M5_WIDTH           ?= 4
 M5_PITCH           ?= 40
 M5_OFFSET          ?= 4
+M5_OFFSET_WEIGHT   ?= -8
 SUPPLY_PINS        ?= 5
 SUPPLY_PIN_OVERLAP ?= 12
 # The core grid keeps its via stacks out of this ring round each SRAM; at the
@@ -83,7 +85,7 @@ SUPPLY_PIN_OVERLAP ?= 12
 SRAM_GRID_HALO     ?= 18
 # Longest stretch of a Metal1 rail without a via stack of its net
 RAIL_VIA_GAP       ?= 150
-PDN_VARS           := TM1_WIDTH TM1_PITCH TM2_WIDTH TM2_PITCH TM2_SPACING M5_WIDTH M5_PITCH M5_OFFSET \
+PDN_VARS           := TM1_WIDTH TM1_PITCH TM2_WIDTH TM2_PITCH TM2_SPACING M5_WIDTH M5_PITCH M5_OFFSET M5_OFFSET_WEIGHT \
                       SUPPLY_PINS SUPPLY_PIN_OVERLAP SRAM_GRID_HALO RAIL_VIA_GAP
 
 # Placement
@@ -156,15 +158,19 @@ ROUTE_VARS         := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS ANTENNA_DIODE
 #   the sign-off timing reads it (max RC slow, min RC fast)
 # CLOCK_SLEW_TARGET: sink slew at the slow corner above which a tree buffer is
 #   sized up (ns)
+# CLOCK_SPLIT_SLEW: sink slew at the slow corner above which a net whose driver
+#   is already the largest tree buffer is split in two (ns; the sign-off bar is
+#   0.15 ns at the typical corner, about 0.19 ns at the slow one)
 # ECO_*_MARGIN: repair margins (%, and ns for setup)
 BALANCE_STAGE     ?= 0.10
 ECO_ROUND         ?= 1
 RC_CORNER_SCALES  ?= slow 1.12 fast 0.88
 CLOCK_SLEW_TARGET ?= 0.15
+CLOCK_SPLIT_SLEW  ?= 0.17
 ECO_SLEW_MARGIN   ?= 10
 ECO_CAP_MARGIN    ?= 10
 ECO_SETUP_MARGIN  ?= 0.05
-ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET CLOCK_SPLIT_SLEW ECO_SLEW_MARGIN ECO_CAP_MARGIN \
                      ECO_SETUP_MARGIN
 
 # Final database, parasitics and stream

@@ -88,8 +88,13 @@ place u_fft_engine.u_twiddle_ram $twiddle_x $twiddle_y R0
 # Southern half
 # ----------------------------------------------------------------------------
 
-# Delay lines and the weight SRAM in one row facing south, over the input
-# join and the adaptive engine, west side near the branch pins
+# Delay lines and the weight SRAM in one row, west side near the branch
+# pins. The delay lines face south, over the input join. The weight SRAM
+# faces north (WEIGHT_ORIENT = MX), towards the adaptive engine that reads
+# and writes it: facing south, its 64 read-data nets crossed the 64 um tall
+# macro to the engine on TopMetal1 between the SRAM grid's Metal5 straps,
+# and every detailed-route marker of run 009 lay there. Mirrored, 331 of its
+# 342 signal nets stay north of it (run 012 placement).
 set south_y   [snap_y [expr {$core_y0 + $::env(SOUTH_ROW_Y)}]]
 set south_gap $::env(SOUTH_GAP)
 set delay_width 416.64
@@ -99,7 +104,7 @@ place u_delay_line.u_branch0_ram $x $south_y R0
 set x [snap_x [expr {$x + $delay_width + $south_gap}]]
 place u_delay_line.u_branch1_ram $x $south_y R0
 set x [snap_x [expr {$x + $delay_width + $south_gap}]]
-place u_adapt_engine.u_weight_ram $x $south_y R0
+place u_adapt_engine.u_weight_ram $x $south_y $::env(WEIGHT_ORIENT)
 
 # ----------------------------------------------------------------------------
 # Legality

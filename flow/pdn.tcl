@@ -75,13 +75,22 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # ring of SRAM_GRID_HALO round each SRAM; at the full instance halo, pdngen
 # dropped every stack of the first rail beyond it, which lies 0.12 um outside
 # the halo above the delay-line SRAMs and the middle row of strips.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-    RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
-    -voltage_domains CORE -halo [lrepeat 4 $::env(SRAM_GRID_HALO)]
-add_pdn_stripe -grid sram -layer Metal5 -width $::env(M5_WIDTH) -pitch $::env(M5_PITCH) \
-    -spacing [expr {$::env(M5_PITCH) / 2.0 - $::env(M5_WIDTH)}] -offset $::env(M5_OFFSET)
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+#
+# The 64x64 weight SRAM is 64.36 um tall: its VDD! pins cover the lower
+# 38.8 um and its VDDARRAY! pins the upper 18.9 um (the other way round when
+# it is mirrored, MX). Its grid of its own has an offset at which a VDD strap
+# crosses both pin groups in either orientation.
+foreach {grid cells offset} [list \
+    sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
+         $::env(M5_OFFSET) \
+    sram_weight {RM_IHPSG13_1P_64x64_c2_bm_bist} $::env(M5_OFFSET_WEIGHT)] {
+    define_pdn_grid -name $grid -macro -cells $cells \
+        -voltage_domains CORE -halo [lrepeat 4 $::env(SRAM_GRID_HALO)]
+    add_pdn_stripe -grid $grid -layer Metal5 -width $::env(M5_WIDTH) -pitch $::env(M5_PITCH) \
+        -spacing [expr {$::env(M5_PITCH) / 2.0 - $::env(M5_WIDTH)}] -offset $offset
+    add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+    add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+}
 
 pdngen -skip_trim
 

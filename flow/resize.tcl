@@ -40,7 +40,12 @@ proc share_ties {master port fanout bucket} {
         set net [[$inst findITerm $port] getNet]
         set loads [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
         if {[llength [$net getBTerms]] || [llength $loads] != 1} continue
-        lassign [[[lindex $loads 0] getInst] getLocation] x y
+        # The load pin's place, not its instance's origin: a mirrored SRAM
+        # has its pins on the far edge from its origin
+        lassign [[lindex $loads 0] getAvgXY] found x y
+        if {!$found} {
+            lassign [[[lindex $loads 0] getInst] getLocation] x y
+        }
         dict lappend groups "[expr {$x / $bucket}] [expr {$y / $bucket}]" [list $x $y [lindex $loads 0] $inst]
     }
 
