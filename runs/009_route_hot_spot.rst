@@ -118,8 +118,17 @@ had already buffered (``place23416`` at 3.64 ns).
 State at the end of the session
 ===============================
 
-The ECO round was repairing and about to route again in the same window when
-the session's records were written; its outcome is not part of this record.
+The ECO round was running when the session's records were written. Its log
+(``logs/5_2_droute.log``), read in the next pass, shows that it stopped after
+planning the clock chains, at its first clock-buffer upsize::
+
+   ECO: sram_clock_7_trim             2 to  0 buffers
+   [ERROR STA-0124] instance type 'odb__dbInst' is not an instance.
+   Error: droute.tcl, 50 STA-0124
+
+``replace_cell`` was given a database instance instead of a name. The dry
+round on the run 007 database had sized no clock buffer, so it had not met
+this line. The stage therefore wrote no ``5_2_droute.odb``.
 A copy of the routed database before the round (``5_2_eco_routed.odb``) was
 taken through the final and stream stages by hand (183 s) and the whole
 sign-off was started on it with a scratch configuration

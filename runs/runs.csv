@@ -7,6 +7,7 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_
 006,2026-12-20,39a21a9 + antenna order,5_1_groute,-0.008,-0.008,0.050,0,,966016,53.07,antennas before the last repair; clock chains rebalanced on global route parasitics; SRAM lead 0.39 to 0.61 ns
 007,2026-12-21,766e1dd grid; scripts of ee3cc02 from 6_final,6_final + whole sign-off,-1.915,-53.800,-0.108,0,0,966451,53.08,"first routed GDS; sign-off timing at the slow corner with max RC; no ECO round; router markers 0; VDD drop 1.69%; see 007_first_routed_pass.rst"
 008,2026-12-21,001a04a,5_2_droute (stopped at iteration 61),-0.007,-0.007,0.050,0,6 to 36 (iterations 20 to 59),966326,53.07,"grid with every rail's via stacks; antenna margin 30%; global-route figures; detailed route oscillating on Metal4 to TopMetal1; see 008_rail_stacks_route.rst"
-009,2026-12-21,69ab1a8,5_2_droute (4 router calls; ECO round begun; no GDS),-1.164,-157.211,-0.228,0,23,969924,53.15,"committed flow from an empty folder; global route setup +0.002 and fast hold -0.086 (1); timing columns from the ECO round's extraction before repair, scaled per corner as sign-off scales it; every router marker in one window over the weight SRAM; see 009_route_hot_spot.rst"
+009,2026-12-21,69ab1a8,5_2_droute (4 router calls; ECO round stopped on STA-0124; no GDS),-1.164,-157.211,-0.228,0,23,969924,53.15,"committed flow from an empty folder; global route setup +0.002 and fast hold -0.086 (1); timing columns from the ECO round's extraction before repair, scaled per corner as sign-off scales it; every router marker in one window over the weight SRAM; see 009_route_hot_spot.rst"
 010,2026-12-21,69ab1a8 netlist + scratch synthesis,rtl check only,,,,,,,,"rtl check on three netlists: current 1115 of 6629 registers not matched; arrays mapped after proc and single-bit kept flip-flops pass the registers item; see 010_rtl_pairing_probe.rst"
 011,2026-12-21,b1041fb + Metal5 blockage (scratch),5_2_droute (stopped at iteration 10),0.002,0.000,-0.008,0,65 (iteration 10),969233,53.13,"Metal5 signal blockage over the weight SRAM; global-route figures; 22 of 65 markers still in the window over the macro; blockage not taken into the flow; see 011_sram_metal5_blockage.rst"
+012,2026-12-21,6609a69 (scratch folders),3_4_place and a dry ECO round,-0.566,-22.582,,,,,51.8,"weight SRAM mirrored (MX): 331 of 342 signal nets north of it with ties at the load pin; check-floorplan PASS; PDN offset -8 for the 64x64 grid; dry ECO round on run 009 ran clean to the router call; see 012_weight_sram_mirrored.rst"
