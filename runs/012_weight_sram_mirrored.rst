@@ -108,3 +108,24 @@ The first version of the round stopped here on the clock edits
 run 009's round; then ``EST-0104`` from ``insert_buffer`` on a net that the
 SPEF covers). Since 6609a69 the edits are decided on the extracted
 parasitics and made on a fresh placement estimate.
+
+IR drop and EM of the mended grid
+=================================
+
+The grid with a via stack on every rail (since commit 3be6fb5) had not been
+judged on a routed database. The sign-off ir check alone (``signoff run
+--only ir``, scratch configuration on run 009's routed database before its
+ECO round, 1,020 s) and the own EM check on its currents
+(``make em-check SIGNOFF_RUN=build/signoff_ir009``)::
+
+   PASS drop/VDD: 0.54833 % (at most 1.6), 6.58 mV at clkbuf_7_70__f_core_clk_regs (968.4, 298.112)
+   PASS drop/VSS: 0.5245 % (at most 1.6), 6.29 mV at wire37666 (1119.12, 23.069)
+   fail pending/drop/VDD: nothing fails under the pending row machakos_div:ir:drop/VDD: remove the row
+   VDD worst segment Metal1 (1796.06 1425.06) to (1796.32 1425.06), 0.130 mA over 0.44 um, 0.2963 of 0.600 mA/um, ratio 0.494
+   VSS worst segment Metal1 (1385.02 536.76) to (1385.06 536.76), 0.135 mA over 0.44 um, 0.3060 of 0.600 mA/um, ratio 0.510
+   EM_CHECK PASS every supply segment and via under 60% of the LEF limit at 1.25 x peak
+
+The VDD drop of run 007 (1.69%) and the Metal1 current density of its two
+unstacked rails (1.27 and 0.96 of the allowance) are gone, so the ir pending
+row was removed. The grid of the weight SRAM differs in the mirrored
+floorplan; the whole run on it (run 013) judges that again.
