@@ -102,11 +102,15 @@ proc upsize_slow_clock_drivers {} {
     return $edits
 }
 
-# Tree buffers already at the largest size whose sinks still see more than
-# CLOCK_SPLIT_SLEW at the slow corner drive a net too long for any buffer:
-# run 009 had level-7 nets of the core tree 600 to 850 um long, crossing the
-# SRAM rows to leaves in channel A. The loads farther from the driver than
-# the median move to a new buffer at their centroid.
+# Tree buffers already at the largest size whose register, gate or SRAM
+# clock pins still see more than CLOCK_SPLIT_SLEW at the slow corner drive a
+# net too long for any buffer: run 009 had level-7 nets of the core tree 600
+# to 850 um long, crossing the SRAM rows to leaves in channel A. The loads
+# farther from the driver than the median move to a new buffer at their
+# centroid. Nets of two loads and nets that drive only buffers are left
+# alone: the first version also split 2-load trunk nets of run 013, which
+# only added a buffer at the far load, and their new wires over the weight
+# SRAM held the ECO route's markers.
 proc split_slow_clock_nets {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -123,11 +127,16 @@ proc split_slow_clock_nets {} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+                # Only the clock pins of registers, gates and SRAMs count: a
+                # buffer's input slew barely moves its output, and the sign-off
+                # bar is on the sinks
+                if {![string match sg13g2_buf_* [[$iterm getInst] getMaster] getName]]} {
+                    set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+                }
                 lassign [[$iterm getInst] getLocation] x y
                 lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $name $x $y]
             }
-            if {$worst <= $::env(CLOCK_SPLIT_SLEW) || [llength $loads] < 2} continue
+            if {$worst <= $::env(CLOCK_SPLIT_SLEW) || [llength $loads] < 3} continue
             set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
             set sx 0.0
             set sy 0.0
