@@ -130,7 +130,7 @@ proc split_slow_clock_nets {} {
                 # Only the clock pins of registers, gates and SRAMs count: a
                 # buffer's input slew barely moves its output, and the sign-off
                 # bar is on the sinks
-                if {![string match sg13g2_buf_* [[$iterm getInst] getMaster] getName]]} {
+                if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
                     set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
                 }
                 lassign [[$iterm getInst] getLocation] x y
