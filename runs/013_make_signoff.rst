@@ -147,10 +147,25 @@ did not pass, and the times of the checks (``build/signoff_run.log``)::
    PASS  ir           2 of 2 items passed, 1664 s
    PASS  rtl          7 of 7 items passed, 1668 s
    PASS  lvs          13 of 13 items passed, 2025 s
+   PASS  drc          3 of 3 items passed, 6324 s
+           note: density was not checked
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL machakos_div (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+   ir     drop/VDD pass 0.55617 % (at most 1.6), 6.67 mV at clkbuf_5_6_0_core_clk_regs (1070.16, 533.487)
+   ir     drop/VSS pass 0.52583 % (at most 1.6), 6.31 mV at clkbuf_6_36_0_core_clk_regs (1119.12, 294.45)
+   power  total pass 77.92 mW on the run test=workload, mode func, corner typ_1p20V_25C
+
+The whole sign-off took about 108 minutes, DRC 6,324 s of it.
 
 The sign-off slack equals the flow's own extraction of the routed database
 (``5_3_slack.rpt``: -0.068 ns on one endpoint, -0.029 ns on three). The port
-skew had no pending row, so the clocks check fails rather than stands open.
+skew had no pending row, so the clocks check fails rather than stands open,
+and the verdict is SIGNOFF FAIL; ``make signoff`` exits with 2. The
+pending rows were brought to this run afterwards (the ir, rtl and record
+rows had gone before it; the em-check row went after it, and a port-skew
+row was added).
 The two port registers over the bound hang on a path of 17 ``buf_16``
 levels that runs from the tree's root at (1,375, 839) um east to x = 1,776
 um, down across the weight SRAM row to y = 336 um, back north of it, and
@@ -163,9 +178,13 @@ place. The hold misses in shift mode lie on the path from ``core_rst_n`` to
 the first synchronizer stage, which the flow never repairs: the functional
 SDC has no hold check on the reset pins.
 
-Own checks, run on the same final database while DRC was still running
-(``make -k own-checks``)::
+Own checks, run by ``make signoff`` after the sign-off command (the same
+lines came from a run of ``make -k own-checks`` while DRC was still
+running, apart from the EM check, which needs the sign-off report)::
 
+   EM_CHECK PASS every supply segment and via under 60% of the LEF limit at 1.25 x peak
+   VDD worst segment Metal1 (1339.90 298.62) to (1340.42 298.62), 0.118 mA over 0.44 um, 0.2671 of 0.600 mA/um, ratio 0.445
+   VSS worst segment Metal1 (1614.46 536.76) to (1615.05 536.76), 0.106 mA over 0.44 um, 0.2420 of 0.600 mA/um, ratio 0.403
    TRUNK_WIDTHS PASS every trunk segment at least 2 x default width
    CLOCK_REPORT FAIL 12 problem(s) at the slow corner
    UTILIZATION PASS 53.41%
