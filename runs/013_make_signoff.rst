@@ -202,3 +202,14 @@ Which of the differences makes the 0.94 ns was not traced. The report is
 therefore not a measure of the leads that sign-off would see; this is
 listed as a weakness of that check, whose extraction is to follow
 ``extract.tcl``.
+
+With the pending rows of commit e904d91, the three checks that did not pass
+were run again on the same database (``signoff run ... --only
+clocks,slack,electrical``, ``build/signoff_verify013``, not recorded)::
+
+   OPEN  electrical   11 of 19 items passed, 191 s
+   OPEN  slack        25 of 30 items passed, 192 s
+   OPEN  clocks       13 of 16 items passed, 379 s
+
+So every remaining miss of run 013 stands under a pending row. No row is
+left with nothing failing under it.
