@@ -116,7 +116,8 @@ FINAL_NETLIST ?= $(FLOW_BUILD)/final/$(DESIGN).v
 SIGNOFF_RUN   ?= $(BUILD)/signoff/$(DESIGN)
 CHECKS        ?= $(BUILD)/checks
 CHECK_LIMIT   := timeout 1800
-CLOCK_KIT      = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FUNC_SDC=$(FUNC_SDC)
+CLOCK_KIT      = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FUNC_SDC=$(FUNC_SDC) TECH_LEF=$(TECH_LEF) \
+                 RCX_RULES=$(RCX_RULES) RC_CORNER_SCALES="$(RC_CORNER_SCALES)" CLOCK_OUT=$(CHECKS)/clock_report
 
 .PHONY: own-checks em-check trunk-widths clock-report utilization scan-shift xcheck-netlist
 .PHONY: own-checks-selftest em-check-selftest trunk-widths-selftest clock-report-selftest \

@@ -43,9 +43,11 @@ switch $corner {
 if {![file exists $database]} {
     fail "$database not found"
 }
+set sram_cells [lmap size {512x64 512x32 64x64 256x32} {string cat RM_IHPSG13_1P_ $size _c2_bm_bist}]
+define_corners $corner
 read_liberty $platform/lib/$cell_lib.lib
-foreach size {512x64 512x32 64x64 256x32} {
-    read_liberty $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_lib.lib
+foreach cell $sram_cells {
+    read_liberty $sram_dir/lib/${cell}_$sram_lib.lib
 }
 read_db $database
 set block [ord::get_db_block]
@@ -70,15 +72,47 @@ foreach clock $clocks {
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
 
-# Extraction uses the platform's one set of rules at both corners, while
-# sign-off moves RC by about 11% either way. Arrivals here can differ from
-# sign-off's by that share of the wire delay, a few picoseconds on a tree.
+# The extraction is the flow's read_extracted, so that arrivals agree with
+# sign-off. It runs flow/extract.tcl in a separate session, which sets the cut
+# resistances of the technology LEF, and reads the SPEF with the capacitance
+# scale of the corner. Without the two, the trees arrive about 0.94 ns early
+# at the slow corner.
 if {$parasitics eq "extract"} {
     if {!$routed(core_clk) || !$routed(reg_clk)} {
         fail "$database is not routed; CLOCK_PARASITICS=placement estimates a tree before routing"
     }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set scales [setting RC_CORNER_SCALES {slow 1.12 fast 0.88}]
+    if {[catch {dict get $scales $corner} scale]} {
+        fail "RC_CORNER_SCALES ($scales) has no scale for the $corner corner"
+    }
+    set ::env(RC_CORNER_SCALES) [list $corner $scale]
+
+    # Kit of the extraction session
+    set ::env(TECH_LEF)        [setting TECH_LEF $platform/lef/sg13g2_tech.lef]
+    set ::env(SC_LEF)          $platform/lef/sg13g2_stdcell.lef
+    set ::env(MACRO_LEFS)      [lmap cell $sram_cells {string cat $sram_dir/lef/$cell.lef}]
+    set ::env(SLOW_LIB)        $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    set ::env(MACRO_SLOW_LIBS) [lmap cell $sram_cells {string cat $sram_dir/lib/${cell}_slow_1p08V_125C.lib}]
+    set ::env(RCX_RULES)       [setting RCX_RULES $platform/rcx_patterns.rules]
+    foreach file [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS) $::env(SLOW_LIB) \
+                      $::env(MACRO_SLOW_LIBS) $::env(RCX_RULES) flow/extract.tcl flow/timing.tcl] {
+        if {![file exists $file]} {
+            fail "$file not found"
+        }
+    }
+
+    set output [setting CLOCK_OUT build/clock_report]
+    file mkdir $output
+    set ::env(FLOW_BUILD) $output
+    set spef $output/[file rootname [file tail $database]].spef
+
+    # Sourced in a namespace, because timing.tcl also defines an arrival proc
+    namespace eval flow {
+        source flow/timing.tcl
+    }
+    if {[catch {flow::read_extracted $database $spef} message]} {
+        fail $message
+    }
 } elseif {$parasitics eq "placement"} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
