@@ -1,26 +1,484 @@
 # ============================================================================
 # eco.tcl
-# Extracted timing of the routed database
+# ECO rounds on the routed database
 # ============================================================================
 
-# The ECO round runs in the routing session (droute.tcl, eco_round.tcl);
-# this stage hands the routed database on unchanged and reports its timing
-# on extracted parasitics, scaled per corner as the sign-off timing scales
-# them. The database is stored before extraction, which drops the router's
-# patches.
+# Each round extracts the routed database, decides its edits on those
+# parasitics, makes them, repairs and routes the changed nets again. A round
+# that finds nothing to change ends the stage, and its extraction is the
+# stage's report.
 
 source flow/common.tcl
 source flow/timing.tcl
+source flow/eco_round.tcl
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# Mean of early and late arrival at a register's clock pin (ns), as the
+# sign-off port skew reads it, and the clock that it belongs to
+proc sink_arrival {pin_name corner} {
+    set pin   [get_pins $pin_name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict for {clock corners} $times {
+        return [list $clock [expr {[dict get $corners $corner] * 1e9}]]
+    }
+    return {}
+}
+
+# Registers on paths from an input port or to an output port
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {core_clk reg_clk}} {
+            lappend inputs $port
+        }
+    }
+    set found [dict create]
+    foreach {side ports point} [list -from $inputs endpoint -to [all_outputs] startpoint] {
+        foreach path [find_timing_paths $side $ports -path_delay max -scenes slow -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max 1e30] {
+            set pin [get_property $path $point]
+            if {[$pin is_top_level_port]} continue
+            dict set found [[sta::sta_to_db_inst [$pin instance]] getName] 1
+        }
+    }
+    dict keys $found
+}
+
+# Mean slow-corner arrival at the clock pins that a tree net drives, other
+# than buffer inputs; empty where it drives buffers
+proc leaf_arrival {net} {
+    set times {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            return ""
+        }
+        set found [sink_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" slow]
+        if {[llength $found]} {
+            lappend times [lindex $found 1]
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# ----------------------------------------------------------------------------
+# Port registers off the mean
+# ----------------------------------------------------------------------------
+
+# Port registers clocked more than PORT_SKEW_TARGET from their clock's mean
+# arrival at the slow corner get a new leaf buffer of their own. It is fed
+# from the net above the nearest leaf, within PORT_TAP_RADIUS, whose
+# registers are clocked within PORT_TAP_WINDOW of the mean. Run 013's two
+# misses sat on a leaf in the south band that the tree reaches through two
+# crossings of the south SRAM row.
+proc plan_port_taps {} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set radius [expr {$::env(PORT_TAP_RADIUS) * $dbu}]
+    set plan   {}
+    sta::worst_slack_cmd max
+    set registers [port_registers]
+    foreach clock {core_clk reg_clk} {
+        set mean   [mean_clock_arrival $clock slow]
+        set leaves [clock_nets $clock 0]
+        set groups [dict create]
+        foreach name $registers {
+            set iterm [[$block findInst $name] findITerm CLK]
+            if {$iterm eq "NULL"} continue
+            set found [sink_arrival $name/CLK slow]
+            if {[lindex $found 0] ne $clock} continue
+            set skew [expr {[lindex $found 1] - $mean}]
+            if {abs($skew) <= $::env(PORT_SKEW_TARGET)} continue
+            # A register behind a clock gate keeps its branch
+            if {[lsearch -exact $leaves [$iterm getNet]] < 0} {
+                puts [format "ECO: %s is %.3f ns off the %s mean behind a clock gate, left alone" $name $skew $clock]
+                continue
+            }
+            dict lappend groups [[$iterm getNet] getName] $name
+            puts [format "ECO: %s is %.3f ns off the %s mean" $name $skew $clock]
+        }
+        dict for {net_name names} $groups {
+            set sx 0.0
+            set sy 0.0
+            foreach name $names {
+                lassign [pin_location [[$block findInst $name] findITerm CLK]] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            set cx [expr {$sx / [llength $names]}]
+            set cy [expr {$sy / [llength $names]}]
+            set best ""
+            foreach net $leaves {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || [$net getName] eq $net_name} continue
+                lassign [[$driver getInst] getLocation] x y
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance > $radius || ($best ne "" && $distance >= [lindex $best 0])} continue
+                set feed [[[$driver getInst] findITerm A] getNet]
+                if {[sink_count $feed] >= 8} continue
+                set time [leaf_arrival $net]
+                if {$time eq "" || abs($time - $mean) > $::env(PORT_TAP_WINDOW)} continue
+                set best [list $distance [$feed getName] [[[$driver getInst] getMaster] getName] $time [$net getName]]
+            }
+            if {$best eq ""} {
+                puts "ECO: no leaf within $::env(PORT_TAP_RADIUS) um for [join $names {, }]"
+                continue
+            }
+            lassign $best distance feed master time leaf
+            lappend plan [list $names $feed $master [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+            puts [format "ECO: %d port registers of %s to a %s from %s, as %s (%.3f ns, %.0f um away)" \
+                      [llength $names] $net_name $master $feed $leaf $time [expr {$distance / $dbu}]]
+        }
+    }
+    return $plan
+}
+
+proc apply_port_taps {plan} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set index 0
+    foreach entry $plan {
+        lassign $entry names feed master cx cy
+        while {[$block findInst port_tap_$index] ne "NULL"} {
+            incr index
+        }
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_tap_$index]
+        set net  [odb::dbNet_create $block port_tap_${index}_net]
+        $net setSigType CLOCK
+        $inst setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect [$block findNet $feed]
+        [$inst findITerm X] connect $net
+        foreach name $names {
+            set iterm [[$block findInst $name] findITerm CLK]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr index
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock pins on long wires
+# ----------------------------------------------------------------------------
+
+# Register, gate and SRAM clock pins over CLOCK_SINK_SLEW at the slow corner
+# get a leaf buffer at their centroid, fed from the net they were on. Run
+# 013's two pins over the sign-off bar hung straight on a level-7 net 600 um
+# long, beside the leaf buffers of that net.
+proc plan_sink_buffers {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set plan  {}
+    foreach clock {core_clk reg_clk} {
+        foreach net [clock_nets $clock 1] {
+            set pins {}
+            set sx 0.0
+            set sy 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+                set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set slew [get_property [get_pins $name] slew_max]
+                if {$slew <= $::env(CLOCK_SINK_SLEW)} continue
+                lassign [pin_location $iterm] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                lappend pins $name
+                puts [format "ECO: %-50s %.3f ns slew on %s" $name $slew [$net getName]]
+            }
+            if {[llength $pins]} {
+                lappend plan [list $pins [expr {$sx / [llength $pins] / $dbu}] [expr {$sy / [llength $pins] / $dbu}]]
+            }
+        }
+    }
+    return $plan
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance on routed wires
+# ----------------------------------------------------------------------------
+
+# Nets that break a slew or capacitance limit on the extracted parasitics
+# get a buffer: at the driver where a pin's slew is over, halfway to the
+# loads where the driver's load is over. The repair of the round buffers on
+# estimated wires, and in run 014 it left every one of its 39 violators as
+# it found them: their routed wires are far longer than their Steiner trees.
+proc plan_electrical_buffers {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set nets  [dict create]
+    foreach {check kind} {slew slew capacitance cap} {
+        set report $::build/reports/5_3_max_$check.rpt
+        report_check_types -max_$check -violators > $report
+        set stream [open $report]
+        set lines  [split [read $stream] \n]
+        close $stream
+        foreach line $lines {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+            if {[catch {sta::sta_to_db_pin [get_pins $name]} iterm] || $iterm eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[$net getSigType] eq "CLOCK"} continue
+            if {$kind eq "cap" || ![dict exists $nets [$net getName]]} {
+                dict set nets [$net getName] $kind
+            }
+        }
+    }
+    set plan {}
+    dict for {name kind} $nets {
+        set net    [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [pin_location $driver] dx dy
+        set loads {}
+        set sx 0.0
+        set sy 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [pin_location $iterm] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        if {![llength $loads]} continue
+        set share [expr {$kind eq "cap" ? 0.5 : 0.0}]
+        set cx [expr {($dx + $share * ($sx / [llength $loads] - $dx)) / $dbu}]
+        set cy [expr {($dy + $share * ($sy / [llength $loads] - $dy)) / $dbu}]
+        lappend plan [list $loads $cx $cy]
+        puts [format "ECO: %-30s %-5s %d loads, buffer at (%.1f, %.1f)" $name $kind [llength $loads] $cx $cy]
+    }
+    return $plan
+}
+
+# Each entry of the plan takes its load pins to a new buffer at the location
+proc apply_buffers {plan cell prefix} {
+    set index 0
+    foreach entry $plan {
+        lassign $entry pins cx cy
+        while {[[ord::get_db_block] findInst ${prefix}_$index] ne "NULL"} {
+            incr index
+        }
+        set loads {}
+        foreach pin $pins {
+            lappend loads [get_pins $pin]
+        }
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $cx $cy] \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net
+        incr index
+    }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# An SRAM whose clock leads its registers by less or more than
+# SRAM_LEAD_WINDOW at the slow corner has its own trim chain set back to
+# SRAM_CLOCK_EARLY. The group chains stay, since they move every SRAM of a
+# row.
+proc plan_sram_trims {} {
+    set block [ord::get_db_block]
+    set plan  {}
+    lassign $::env(SRAM_LEAD_WINDOW) low high
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name  [$inst getName]
+        set times [lmap pin [partner_clock_pins $name] {arrival $pin slow}]
+        set lead  [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [arrival $name/A_CLK slow]}]
+        if {$lead >= $low && $lead <= $high} continue
+        set buffer [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst]
+        set prefix [$buffer getName]_trim
+        set before [chain_length $prefix]
+        set count  [expr {max(0, $before + round(($lead - $::env(SRAM_CLOCK_EARLY)) / $::env(BALANCE_STAGE)))}]
+        puts [format "ECO: %-46s lead %.3f ns, trim %d to %d buffers" $name $lead $before $count]
+        if {$count != $before} {
+            lappend plan [list [$buffer getName]/A $prefix $count]
+        }
+    }
+    return $plan
+}
+
+proc apply_chains {plan cell} {
+    set block [ord::get_db_block]
+    foreach entry $plan {
+        lassign $entry pin prefix count
+        set slash [string last / $pin]
+        set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set_delay_chain [$inst findITerm [string range $pin [expr {$slash + 1}] end]] $prefix $count $cell
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold of the input ports
+# ----------------------------------------------------------------------------
+
+# The shift mode is timed in a session of its own (shift_hold.tcl) on the
+# round's extraction. Each endpoint that misses gets a chain of delay cells
+# in front of it, SHIFT_HOLD_STAGE counted for each at the fast corner, to
+# reach SHIFT_HOLD_MARGIN.
+proc plan_shift_chains {odb spef} {
+    set plan_file [file rootname $spef]_shift.plan
+    set ::env(SHIFT_ODB)  $odb
+    set ::env(SHIFT_SPEF) [file rootname $spef]
+    set ::env(SHIFT_PLAN) $plan_file
+    file delete $plan_file
+    if {[catch {exec openroad -threads 4 -no_init -exit flow/shift_hold.tcl >& [file rootname $spef]_shift.log} message]} {
+        error "shift-mode timing of $odb failed, see [file rootname $spef]_shift.log: $message"
+    }
+    set stream [open $plan_file]
+    set entries [split [string trim [read $stream]] \n]
+    close $stream
+    set plan {}
+    foreach entry $entries {
+        if {$entry eq ""} continue
+        lassign $entry pin slack
+        if {$slack >= 0} continue
+        set prefix hold_delay_[regsub -all {[^A-Za-z0-9]+} [file dirname $pin] _]
+        set before [chain_length $prefix]
+        set count  [expr {$before + int(ceil(($::env(SHIFT_HOLD_MARGIN) - $slack) / $::env(SHIFT_HOLD_STAGE)))}]
+        puts [format "ECO: %-46s shift hold %.3f ns, %d to %d delay cells" $pin $slack $before $count]
+        lappend plan [list $pin $prefix $count]
+    }
+    return $plan
+}
+
+# ----------------------------------------------------------------------------
+# Round
+# ----------------------------------------------------------------------------
+
+# Fanout is left out: sta::max_fanout_violation_count crashes in this
+# version (signal 11 in CheckFanouts::check), and repair_design keeps it
+proc electrical_count {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+# Cells that the edits and repairs left alone are locked while the new and
+# resized ones are legalised, so that routed cells stay where they are
+proc place_changed {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+            [dict get $before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Returns 1 when the round changed the database
+proc routed_round {index route_args} {
+    set build $::build
+    set tag   5_3_round$index
+    write_db $build/$tag.odb
+    read_extracted $build/$tag.odb $build/$tag.spef
+    report_corner_slack $build/reports/${tag}_slack.rpt
+    report_sram_clocks  $build/reports/${tag}_sram_clocks.rpt
+    set report $build/reports/${tag}_timing.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3 > $report
+    report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+    set misses     [corner_misses]
+    set electrical [electrical_count]
+    set taps       [plan_port_taps]
+    set sinks      [plan_sink_buffers]
+    set wires      [plan_electrical_buffers]
+    set trims      [plan_sram_trims]
+    set shift      [plan_shift_chains $build/$tag.odb $build/$tag.spef]
+    puts "ECO: round $index, $misses corner checks with negative slack, $electrical electrical violations,\
+          [llength $taps] port taps, [llength $sinks] sink buffers, [llength $wires] net buffers,\
+          [llength $trims] SRAM trims, [llength $shift] shift-mode hold chains"
+    if {$index > $::env(ROUTED_ECO_ROUNDS) ||
+        $misses + $electrical + [llength $taps] + [llength $sinks] + [llength $wires] + [llength $trims] +
+        [llength $shift] == 0} {
+        return 0
+    }
+
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    # A placement estimate clears the estimator's state (EST-0104 otherwise),
+    # and each kind of edit is made on a fresh one
+    estimate_parasitics -placement
+    apply_port_taps $taps
+    foreach {plan cell prefix} [list $sinks $::env(CTS_LEAF_BUFFER) clock_sink $wires $::env(NET_BUFFER) net_buffer] {
+        estimate_parasitics -placement
+        apply_buffers $plan $cell $prefix
+    }
+    estimate_parasitics -placement
+    apply_chains $trims $::env(BALANCE_BUFFER)
+    apply_chains $shift $::env(SHIFT_HOLD_CELL)
+    estimate_parasitics -placement
+    # The extracted parasitics then replace the estimate on every net that
+    # they cover
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/${tag}_$corner.spef
+    }
+    repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)
+    repair_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+        -repair_tns 100 -verbose
+    place_changed $before
+    global_route -end_incremental -congestion_report_file $build/reports/${tag}_congestion.rpt
+
+    detailed_route {*}$route_args
+    for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+        detailed_route {*}$route_args
+    }
+    return 1
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
 
 load_stage_corners 5_2_droute
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+set_wire_parasitics
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports scan_en]
+
+set drc_report $build/reports/5_3_route_drc.rpt
+set route_args [list -output_drc $drc_report -drc_report_iter_step 5 \
+                    -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1]
+for {set index 1} {[routed_round $index $route_args]} {incr index} {}
+
+check_antennas -report_file $build/reports/5_3_antennas.rpt
+check_placement -verbose
+global_connect
 save_stage 5_3_eco
 
-read_extracted $build/5_3_eco.odb $build/5_3_eco.spef
-report_corner_slack $build/reports/5_3_slack.rpt
-report_sram_clocks  $build/reports/5_3_sram_clocks.rpt
-set report $build/reports/5_3_timing.rpt
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3 > $report
-report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# The last round's extraction is the stage's
+set last 5_3_round$index
+foreach {name suffix} {slack slack.rpt sram_clocks sram_clocks.rpt timing timing.rpt} {
+    file copy -force $build/reports/${last}_$suffix $build/reports/5_3_$suffix
+}
+file copy -force [file rootname $build/$last.spef]_shift.log $build/reports/5_3_shift_hold.rpt
+set violations 0
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+}
+puts "Router DRC markers $violations"
+report_design_area

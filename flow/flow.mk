@@ -173,6 +173,40 @@ ECO_SETUP_MARGIN  ?= 0.05
 ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET CLOCK_SPLIT_SLEW ECO_SLEW_MARGIN ECO_CAP_MARGIN \
                      ECO_SETUP_MARGIN
 
+# ECO rounds on the routed database, in a session of their own, each decided
+# on a fresh extraction (ns, um, %)
+# PORT_SKEW_TARGET: distance of a port register's clock from its clock's mean
+#   arrival at the slow corner above which it gets a leaf of its own (the
+#   sign-off bar is 0.5 ns)
+# PORT_TAP_RADIUS, PORT_TAP_WINDOW: how far that leaf's model may stand, and
+#   how far its registers' arrival may be from the mean
+# CLOCK_SINK_SLEW: slow-corner slew of a register, gate or SRAM clock pin
+#   above which the pin gets a leaf buffer (the sign-off bar of 0.15 ns at the
+#   typical corner is about 0.18 ns at the slow one)
+# SRAM_LEAD_WINDOW: SRAM clock lead outside which its trim chain is set again
+# NET_BUFFER: buffer for signal nets over a slew or capacitance limit on
+#   their routed wires
+# SHIFT_HOLD_STAGE: least delay of one SHIFT_HOLD_CELL at the fast corner
+#   (0.24 ns in Liberty at the smallest load and slew, less the 5% derate)
+ROUTED_ECO_ROUNDS   ?= 3
+PORT_SKEW_TARGET    ?= 0.45
+PORT_TAP_RADIUS     ?= 150
+PORT_TAP_WINDOW     ?= 0.25
+CLOCK_SINK_SLEW     ?= 0.16
+SRAM_LEAD_WINDOW    ?= 0.32 0.48
+NET_BUFFER          ?= sg13g2_buf_8
+SHIFT_SDC           ?= constraints/shift.sdc
+SHIFT_HOLD_CELL     ?= sg13g2_dlygate4sd3_1
+SHIFT_HOLD_STAGE    ?= 0.22
+SHIFT_HOLD_MARGIN   ?= 0.05
+ROUTED_SLEW_MARGIN  ?= 10
+ROUTED_CAP_MARGIN   ?= 10
+ROUTED_SETUP_MARGIN ?= 0.05
+ROUTED_HOLD_MARGIN  ?= 0.05
+ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_TAP_WINDOW CLOCK_SINK_SLEW SRAM_LEAD_WINDOW NET_BUFFER \
+                       SHIFT_SDC SHIFT_HOLD_CELL SHIFT_HOLD_STAGE SHIFT_HOLD_MARGIN ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN \
+                       ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
+
 # Final database, parasitics and stream
 FILL_CELLS    ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES     ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -188,7 +222,7 @@ UTIL_MAX      ?= 60
 CHECK_VARS    := UTIL_MIN UTIL_MAX MACRO_HALO SUPPLY_PINS SIGNAL_LAYERS PIN_LAYER
 
 FLOW_VARS := FLOW_BUILD $(KIT_VARS) $(SYNTH_VARS) $(FLOOR_VARS) $(MACRO_VARS) $(PIN_VARS) $(PDN_VARS) $(PLACE_VARS) \
-             $(RESIZE_VARS) $(CORNER_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) \
+             $(RESIZE_VARS) $(CORNER_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) $(ROUTED_ECO_VARS) \
              $(FINAL_VARS)
 
 # ----------------------------------------------------------------------------
@@ -240,7 +274,8 @@ $(eval $(call flow_stamp,4_2_sram,$(FLOW_STAMPS)/4_1_cts.hash flow/sram_clocks.t
 $(eval $(call flow_stamp,4_3_repair,$(FLOW_STAMPS)/4_2_sram.hash flow/repair.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(REPAIR_VARS)))
 $(eval $(call flow_stamp,5_1_groute,$(FLOW_STAMPS)/4_3_repair.hash flow/groute.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS)))
 $(eval $(call flow_stamp,5_2_droute,$(FLOW_STAMPS)/5_1_groute.hash flow/droute.tcl flow/eco_round.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS) $(CTS_VARS) RCX_RULES))
-$(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ECO_VARS) RCX_RULES))
+$(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl flow/eco_round.tcl flow/shift_hold.tcl \
+    flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES))
 $(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_3_eco.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS)))
 $(eval $(call flow_stamp,7_handoff,$(FLOW_STAMPS)/6_final.hash flow/handoff.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) constraints/shift.sdc,$(FINAL_VARS)))
 
