@@ -205,11 +205,35 @@ proc plan_sink_buffers {} {
 # Slew and capacitance on routed wires
 # ----------------------------------------------------------------------------
 
+# Whether the straight line between two points (dbu) passes over a macro or
+# its halo, other than the macros named in own
+proc crosses_macro {x0 y0 x1 y1 own} {
+    set block [ord::get_db_block]
+    set halo  [expr {$::env(MACRO_HALO) * [$block getDbUnitsPerMicron]}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst getName] in $own} continue
+        set box [$inst getBBox]
+        for {set step 0} {$step <= 40} {incr step} {
+            set x [expr {$x0 + ($x1 - $x0) * $step / 40.0}]
+            set y [expr {$y0 + ($y1 - $y0) * $step / 40.0}]
+            if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
+                $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Nets that break a slew or capacitance limit on the extracted parasitics
 # get a buffer: at the driver where a pin's slew is over, halfway to the
 # loads where the driver's load is over. The repair of the round buffers on
 # estimated wires, and in run 014 it left every one of its 39 violators as
 # it found them: their routed wires are far longer than their Steiner trees.
+# Nets with a pin on each side of an SRAM are left alone: in the first
+# attempt of run 014 the two halves of such a net, split south of the weight
+# SRAM, held the router at 9 to 34 markers over the macro's Metal4 supply
+# pins for 20 iterations.
 proc plan_electrical_buffers {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -239,14 +263,22 @@ proc plan_electrical_buffers {} {
         set loads {}
         set sx 0.0
         set sy 0.0
+        set crossing 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             lassign [pin_location $iterm] x y
             set sx [expr {$sx + $x}]
             set sy [expr {$sy + $y}]
             lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[crosses_macro $dx $dy $x $y [list [[$driver getInst] getName] [[$iterm getInst] getName]]]} {
+                set crossing 1
+            }
         }
         if {![llength $loads]} continue
+        if {$crossing} {
+            puts [format "ECO: %-30s %-5s %d loads across an SRAM, left alone" $name $kind [llength $loads]]
+            continue
+        }
         set share [expr {$kind eq "cap" ? 0.5 : 0.0}]
         set cx [expr {($dx + $share * ($sx / [llength $loads] - $dx)) / $dbu}]
         set cy [expr {($dy + $share * ($sy / [llength $loads] - $dy)) / $dbu}]

@@ -188,7 +188,7 @@ ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET 
 #   their routed wires
 # SHIFT_HOLD_STAGE: least delay of one SHIFT_HOLD_CELL at the fast corner
 #   (0.24 ns in Liberty at the smallest load and slew, less the 5% derate)
-ROUTED_ECO_ROUNDS   ?= 3
+ROUTED_ECO_ROUNDS   ?= 2
 PORT_SKEW_TARGET    ?= 0.45
 PORT_TAP_RADIUS     ?= 150
 PORT_TAP_WINDOW     ?= 0.25
