@@ -230,7 +230,7 @@ proc crosses_macro {x0 y0 x1 y1 own} {
 # loads where the driver's load is over. The repair of the round buffers on
 # estimated wires, and in run 014 it left every one of its 39 violators as
 # it found them: their routed wires are far longer than their Steiner trees.
-# Nets with a pin on each side of an SRAM are left alone: in the first
+# Nets with a pin on each side of an SRAM are left alone: in the third
 # attempt of run 014 the two halves of such a net, split south of the weight
 # SRAM, held the router at 9 to 34 markers over the macro's Metal4 supply
 # pins for 20 iterations.
@@ -415,6 +415,12 @@ proc routed_round {index route_args} {
     set tag   5_3_round$index
     write_db $build/$tag.odb
     read_extracted $build/$tag.odb $build/$tag.spef
+    # The SDC is read again on the extracted parasitics, as sign-off reads
+    # it: its port budgets take the reference pin of the mean clock arrival
+    # when read, and read on the placement estimate they put host_ready 0.34
+    # ns early in run 014
+    read_constraints $::env(FUNC_SDC)
+    unset_case_analysis [get_ports scan_en]
     report_corner_slack $build/reports/${tag}_slack.rpt
     report_sram_clocks  $build/reports/${tag}_sram_clocks.rpt
     set report $build/reports/${tag}_timing.rpt
