@@ -195,6 +195,12 @@ proc eco_round {tag route_args} {
     set build $::build
     write_db $build/${tag}_routed.odb
     read_extracted $build/${tag}_routed.odb $build/$tag.spef
+    # The SDC is read again on the extracted parasitics, as sign-off reads
+    # it: its port budgets take the reference pin of the mean clock arrival
+    # when read, and on the global-route estimate that pin sat 0.34 ns before
+    # the extracted mean in run 014 (flow/eco.tcl does the same)
+    read_constraints $::env(FUNC_SDC)
+    unset_case_analysis [get_ports scan_en]
     report_corner_slack $build/reports/${tag}_slack_before.rpt
     report_sram_clocks  $build/reports/${tag}_sram_clocks_before.rpt
     report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
