@@ -230,10 +230,11 @@ proc crosses_macro {x0 y0 x1 y1 own} {
 # loads where the driver's load is over. The repair of the round buffers on
 # estimated wires, and in run 014 it left every one of its 39 violators as
 # it found them: their routed wires are far longer than their Steiner trees.
-# Nets with a pin on each side of an SRAM are left alone: in the third
-# attempt of run 014 the two halves of such a net, split south of the weight
-# SRAM, held the router at 9 to 34 markers over the macro's Metal4 supply
-# pins for 20 iterations.
+# Nets with a pin on each side of an SRAM are left alone, or with
+# CROSSING_NET_BUFFER at 1 get their buffer at the driver whatever the
+# limit: in the third attempt of run 014 the two halves of such a net, split
+# south of the weight SRAM, held the router at 9 to 34 markers over the
+# macro's Metal4 supply pins for 20 iterations.
 proc plan_electrical_buffers {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -275,11 +276,15 @@ proc plan_electrical_buffers {} {
             }
         }
         if {![llength $loads]} continue
-        if {$crossing} {
-            puts [format "ECO: %-30s %-5s %d loads across an SRAM, left alone" $name $kind [llength $loads]]
-            continue
-        }
         set share [expr {$kind eq "cap" ? 0.5 : 0.0}]
+        if {$crossing} {
+            if {!$::env(CROSSING_NET_BUFFER)} {
+                puts [format "ECO: %-30s %-5s %d loads across an SRAM, left alone" $name $kind [llength $loads]]
+                continue
+            }
+            # The crossing stays in one piece, driven by the new buffer
+            set share 0.0
+        }
         set cx [expr {($dx + $share * ($sx / [llength $loads] - $dx)) / $dbu}]
         set cy [expr {($dy + $share * ($sy / [llength $loads] - $dy)) / $dbu}]
         lappend plan [list $loads $cx $cy]

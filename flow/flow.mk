@@ -186,15 +186,19 @@ ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET 
 # SRAM_LEAD_WINDOW: SRAM clock lead outside which its trim chain is set again
 # NET_BUFFER: buffer for signal nets over a slew or capacitance limit on
 #   their routed wires
+# CROSSING_NET_BUFFER: 1 gives nets with pins on both sides of an SRAM their
+#   buffer at the driver, 0 leaves them alone (run 014's third attempt had
+#   split one such net halfway, over the weight SRAM, and the router held)
 # SHIFT_HOLD_STAGE: least delay of one SHIFT_HOLD_CELL at the fast corner
 #   (0.24 ns in Liberty at the smallest load and slew, less the 5% derate)
-ROUTED_ECO_ROUNDS   ?= 2
+ROUTED_ECO_ROUNDS   ?= 3
 PORT_SKEW_TARGET    ?= 0.45
 PORT_TAP_RADIUS     ?= 150
 PORT_TAP_WINDOW     ?= 0.25
 CLOCK_SINK_SLEW     ?= 0.16
 SRAM_LEAD_WINDOW    ?= 0.32 0.48
 NET_BUFFER          ?= sg13g2_buf_8
+CROSSING_NET_BUFFER ?= 0
 SHIFT_SDC           ?= constraints/shift.sdc
 SHIFT_HOLD_CELL     ?= sg13g2_dlygate4sd3_1
 SHIFT_HOLD_STAGE    ?= 0.22
@@ -204,7 +208,7 @@ ROUTED_CAP_MARGIN   ?= 10
 ROUTED_SETUP_MARGIN ?= 0.05
 ROUTED_HOLD_MARGIN  ?= 0.05
 ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_TAP_WINDOW CLOCK_SINK_SLEW SRAM_LEAD_WINDOW NET_BUFFER \
-                       SHIFT_SDC SHIFT_HOLD_CELL SHIFT_HOLD_STAGE SHIFT_HOLD_MARGIN ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN \
+                       CROSSING_NET_BUFFER SHIFT_SDC SHIFT_HOLD_CELL SHIFT_HOLD_STAGE SHIFT_HOLD_MARGIN ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN \
                        ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
 
 # Final database, parasitics and stream
