@@ -312,6 +312,49 @@ proc apply_buffers {plan cell prefix} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold on extracted wires
+# ----------------------------------------------------------------------------
+
+# Endpoints that miss hold at the fast corner on the round's extraction get
+# ROUTED_HOLD_CELL in front of them, one for each ROUTED_HOLD_STAGE (ns) of
+# the miss plus ROUTED_HOLD_MARGIN, where their setup slack at the slow
+# corner leaves HOLD_CELL_SETUP_ROOM for each cell. In run 015 the repair
+# found u_adapt_engine.stage_valid[2] at -0.006 ns, then read it at +0.05 ns
+# without a change, and left it through two rounds: it judges its own
+# estimate, not the extraction. Misses that need more than
+# HOLD_CELL_LIMIT cells, or lack the setup room, are left to the repair.
+proc plan_hold_cells {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set plan  {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set pin   [get_property $path endpoint]
+        set slack [get_property $path slack]
+        if {[$pin is_top_level_port]} continue
+        set name  [get_full_name $pin]
+        set count [expr {int(ceil(($::env(ROUTED_HOLD_MARGIN) - $slack) / $::env(ROUTED_HOLD_STAGE)))}]
+        set setup 1e30
+        foreach late [find_timing_paths -to $pin -path_delay max -scenes slow -group_path_count 1 \
+                          -endpoint_path_count 1] {
+            set setup [get_property $late slack]
+        }
+        if {$count > $::env(HOLD_CELL_LIMIT) || $setup < $count * $::env(HOLD_CELL_SETUP_ROOM)} {
+            puts [format "ECO: %-46s hold %.3f ns, setup %.3f ns, left to the repair" $name $slack $setup]
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [pin_location $iterm] x y
+        set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        for {set cell 0} {$cell < $count} {incr cell} {
+            lappend plan [list [list $load] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+        puts [format "ECO: %-46s hold %.3f ns, setup %.3f ns, %d delay cells" $name $slack $setup $count]
+    }
+    return $plan
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock lead
 # ----------------------------------------------------------------------------
 
@@ -440,12 +483,13 @@ proc routed_round {index route_args} {
     set wires      [plan_electrical_buffers]
     set trims      [plan_sram_trims]
     set shift      [plan_shift_chains $build/$tag.odb $build/$tag.spef]
+    set holds      [plan_hold_cells]
     puts "ECO: round $index, $misses corner checks with negative slack, $electrical electrical violations,\
           [llength $taps] port taps, [llength $sinks] sink buffers, [llength $wires] net buffers,\
-          [llength $trims] SRAM trims, [llength $shift] shift-mode hold chains"
+          [llength $trims] SRAM trims, [llength $shift] shift-mode hold chains, [llength $holds] hold cells"
     if {$index > $::env(ROUTED_ECO_ROUNDS) ||
         $misses + $electrical + [llength $taps] + [llength $sinks] + [llength $wires] + [llength $trims] +
-        [llength $shift] == 0} {
+        [llength $shift] + [llength $holds] == 0} {
         return 0
     }
 
@@ -458,7 +502,8 @@ proc routed_round {index route_args} {
     # and each kind of edit is made on a fresh one
     estimate_parasitics -placement
     apply_port_taps $taps
-    foreach {plan cell prefix} [list $sinks $::env(CTS_LEAF_BUFFER) clock_sink $wires $::env(NET_BUFFER) net_buffer] {
+    foreach {plan cell prefix} [list $sinks $::env(CTS_LEAF_BUFFER) clock_sink $wires $::env(NET_BUFFER) net_buffer \
+                                    $holds $::env(ROUTED_HOLD_CELL) hold_cell] {
         estimate_parasitics -placement
         apply_buffers $plan $cell $prefix
     }

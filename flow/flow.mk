@@ -191,6 +191,10 @@ ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET 
 #   split one such net halfway, over the weight SRAM, and the router held)
 # SHIFT_HOLD_STAGE: least delay of one SHIFT_HOLD_CELL at the fast corner
 #   (0.24 ns in Liberty at the smallest load and slew, less the 5% derate)
+# ROUTED_HOLD_CELL, ROUTED_HOLD_STAGE: delay cell put in front of an
+#   endpoint that misses hold on the extraction, and its least delay at the
+#   fast corner; HOLD_CELL_LIMIT: most cells for one endpoint;
+#   HOLD_CELL_SETUP_ROOM: slow-corner setup slack (ns) needed for each cell
 ROUTED_ECO_ROUNDS   ?= 3
 PORT_SKEW_TARGET    ?= 0.45
 PORT_TAP_RADIUS     ?= 150
@@ -207,9 +211,14 @@ ROUTED_SLEW_MARGIN  ?= 10
 ROUTED_CAP_MARGIN   ?= 10
 ROUTED_SETUP_MARGIN ?= 0.05
 ROUTED_HOLD_MARGIN  ?= 0.05
+ROUTED_HOLD_CELL    ?= sg13g2_dlygate4sd3_1
+ROUTED_HOLD_STAGE   ?= 0.22
+HOLD_CELL_LIMIT     ?= 2
+HOLD_CELL_SETUP_ROOM ?= 1.0
 ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_TAP_WINDOW CLOCK_SINK_SLEW SRAM_LEAD_WINDOW NET_BUFFER \
                        CROSSING_NET_BUFFER SHIFT_SDC SHIFT_HOLD_CELL SHIFT_HOLD_STAGE SHIFT_HOLD_MARGIN ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN \
-                       ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
+                       ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTED_HOLD_CELL ROUTED_HOLD_STAGE HOLD_CELL_LIMIT \
+                       HOLD_CELL_SETUP_ROOM
 
 # Final database, parasitics and stream
 FILL_CELLS    ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
