@@ -375,13 +375,74 @@ proc plan_sram_trims {} {
         set buffer [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst]
         set prefix [$buffer getName]_trim
         set before [chain_length $prefix]
-        set count  [expr {max(0, $before + round(($lead - $::env(SRAM_CLOCK_EARLY)) / $::env(BALANCE_STAGE)))}]
+        set want   [expr {$before + round(($lead - $::env(SRAM_CLOCK_EARLY)) / $::env(BALANCE_STAGE))}]
+        if {$want < 0 && $before == 0} {
+            set retap [plan_sram_retap $name $buffer $lead]
+            if {[llength $retap]} {
+                lassign $retap buffer_name net_name expected
+                lappend ::sram_retaps [list $buffer_name $net_name]
+                # A trim chain takes up what the new net gives beyond the
+                # lead wanted
+                set count [expr {max(0, round(($expected - $::env(SRAM_CLOCK_EARLY)) / $::env(BALANCE_STAGE)))}]
+                if {$count > 0} {
+                    puts [format "ECO: %-46s trim 0 to %d buffers on the new net" $name $count]
+                    lappend plan [list $buffer_name/A $prefix $count]
+                }
+            }
+            continue
+        }
+        set count  [expr {max(0, $want)}]
         puts [format "ECO: %-46s lead %.3f ns, trim %d to %d buffers" $name $lead $before $count]
         if {$count != $before} {
             lappend plan [list [$buffer getName]/A $prefix $count]
         }
     }
     return $plan
+}
+
+# An SRAM that leads by too little with no trim left to take out has its
+# clock buffer moved up its tree: to the net above the one that feeds it,
+# or higher, whichever gives the lead nearest SRAM_CLOCK_EARLY, on a net
+# with room under the fanout limit of 8. The new arrival is read at the
+# buffer input that the path passes on that net. In run 015 the estimate
+# SRAM's clock arrived 0.45 ns later after detailed routing than on the
+# global-route estimate, its trim was already gone, and it led its
+# registers by 0.160 ns.
+proc plan_sram_retap {sram buffer lead} {
+    set name    [$buffer getName]
+    set here    [arrival $name/A slow]
+    set best    {}
+    set through $buffer
+    for {set level 0} {$level < 4} {incr level} {
+        set feed   [[$through findITerm A] getNet]
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set above  [[[$driver getInst] findITerm A] getNet]
+        set time   [arrival [[$driver getInst] getName]/A slow]
+        set gain   [expr {$here - $time}]
+        set new    [expr {$lead + $gain}]
+        if {[sink_count $above] < 8 &&
+            ($best eq "" || abs($new - $::env(SRAM_CLOCK_EARLY)) < abs([lindex $best 1] - $::env(SRAM_CLOCK_EARLY)))} {
+            set best [list [$above getName] $new]
+        }
+        set through [$driver getInst]
+    }
+    if {$best eq ""} {
+        puts [format "ECO: %-46s lead %.3f ns, no trim left and no net above with room" $sram $lead]
+        return {}
+    }
+    puts [format "ECO: %-46s lead %.3f ns, no trim left, %s to %s (lead about %.3f ns)" $sram $lead $name {*}$best]
+    list $name {*}$best
+}
+
+proc apply_sram_retaps {plan} {
+    set block [ord::get_db_block]
+    foreach entry $plan {
+        lassign $entry name net_name
+        set iterm [[$block findInst $name] findITerm A]
+        $iterm disconnect
+        $iterm connect [$block findNet $net_name]
+    }
 }
 
 proc apply_chains {plan cell} {
@@ -481,15 +542,18 @@ proc routed_round {index route_args} {
     set taps       [plan_port_taps]
     set sinks      [plan_sink_buffers]
     set wires      [plan_electrical_buffers]
+    set ::sram_retaps {}
     set trims      [plan_sram_trims]
+    set retaps     $::sram_retaps
     set shift      [plan_shift_chains $build/$tag.odb $build/$tag.spef]
     set holds      [plan_hold_cells]
     puts "ECO: round $index, $misses corner checks with negative slack, $electrical electrical violations,\
           [llength $taps] port taps, [llength $sinks] sink buffers, [llength $wires] net buffers,\
-          [llength $trims] SRAM trims, [llength $shift] shift-mode hold chains, [llength $holds] hold cells"
+          [llength $trims] SRAM trims, [llength $retaps] SRAM taps, [llength $shift] shift-mode hold chains,\
+          [llength $holds] hold cells"
     if {$index > $::env(ROUTED_ECO_ROUNDS) ||
         $misses + $electrical + [llength $taps] + [llength $sinks] + [llength $wires] + [llength $trims] +
-        [llength $shift] + [llength $holds] == 0} {
+        [llength $retaps] + [llength $shift] + [llength $holds] == 0} {
         return 0
     }
 
@@ -502,6 +566,7 @@ proc routed_round {index route_args} {
     # and each kind of edit is made on a fresh one
     estimate_parasitics -placement
     apply_port_taps $taps
+    apply_sram_retaps $retaps
     foreach {plan cell prefix} [list $sinks $::env(CTS_LEAF_BUFFER) clock_sink $wires $::env(NET_BUFFER) net_buffer \
                                     $holds $::env(ROUTED_HOLD_CELL) hold_cell] {
         estimate_parasitics -placement
