@@ -188,7 +188,9 @@ ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET 
 #   their routed wires
 # CROSSING_NET_BUFFER: 1 gives nets with pins on both sides of an SRAM their
 #   buffer at the driver, 0 leaves them alone (run 014's third attempt had
-#   split one such net halfway, over the weight SRAM, and the router held)
+#   split one such net halfway, over the weight SRAM, and the router held;
+#   at the driver, a scratch run on run 015's routed database routed clean
+#   and ended with no electrical violation)
 # SHIFT_HOLD_STAGE: least delay of one SHIFT_HOLD_CELL at the fast corner
 #   (0.24 ns in Liberty at the smallest load and slew, less the 5% derate)
 # ROUTED_HOLD_CELL, ROUTED_HOLD_STAGE: delay cell put in front of an
@@ -202,7 +204,7 @@ PORT_TAP_WINDOW     ?= 0.25
 CLOCK_SINK_SLEW     ?= 0.16
 SRAM_LEAD_WINDOW    ?= 0.32 0.48
 NET_BUFFER          ?= sg13g2_buf_8
-CROSSING_NET_BUFFER ?= 0
+CROSSING_NET_BUFFER ?= 1
 SHIFT_SDC           ?= constraints/shift.sdc
 SHIFT_HOLD_CELL     ?= sg13g2_dlygate4sd3_1
 SHIFT_HOLD_STAGE    ?= 0.22
