@@ -327,12 +327,23 @@ proc plan_hold_cells {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set plan  {}
+    # The path ends of one search are gone once the next search runs (a
+    # crash in Properties::getProperty otherwise), so the misses are read
+    # out first
+    set misses {}
     foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 \
                       -endpoint_path_count 1 -slack_max 0] {
-        set pin   [get_property $path endpoint]
-        set slack [get_property $path slack]
+        set pin [get_property $path endpoint]
         if {[$pin is_top_level_port]} continue
+        lappend misses $pin [get_property $path slack]
+    }
+    foreach {pin slack} $misses {
         set name  [get_full_name $pin]
+        # An SRAM whose clock this round moves is judged again after it
+        if {[get_full_name [$pin instance]] in $::sram_clock_changed} {
+            puts [format "ECO: %-46s hold %.3f ns, its SRAM clock moves this round" $name $slack]
+            continue
+        }
         set count [expr {int(ceil(($::env(ROUTED_HOLD_MARGIN) - $slack) / $::env(ROUTED_HOLD_STAGE)))}]
         set setup 1e30
         foreach late [find_timing_paths -to $pin -path_delay max -scenes slow -group_path_count 1 \
@@ -381,6 +392,7 @@ proc plan_sram_trims {} {
             if {[llength $retap]} {
                 lassign $retap buffer_name net_name expected
                 lappend ::sram_retaps [list $buffer_name $net_name]
+                lappend ::sram_clock_changed $name
                 # A trim chain takes up what the new net gives beyond the
                 # lead wanted
                 set count [expr {max(0, round(($expected - $::env(SRAM_CLOCK_EARLY)) / $::env(BALANCE_STAGE)))}]
@@ -395,6 +407,7 @@ proc plan_sram_trims {} {
         puts [format "ECO: %-46s lead %.3f ns, trim %d to %d buffers" $name $lead $before $count]
         if {$count != $before} {
             lappend plan [list [$buffer getName]/A $prefix $count]
+            lappend ::sram_clock_changed $name
         }
     }
     return $plan
@@ -543,6 +556,7 @@ proc routed_round {index route_args} {
     set sinks      [plan_sink_buffers]
     set wires      [plan_electrical_buffers]
     set ::sram_retaps {}
+    set ::sram_clock_changed {}
     set trims      [plan_sram_trims]
     set retaps     $::sram_retaps
     set shift      [plan_shift_chains $build/$tag.odb $build/$tag.spef]
