@@ -205,11 +205,12 @@ proc plan_sink_buffers {} {
 # Slew and capacitance on routed wires
 # ----------------------------------------------------------------------------
 
-# Whether the straight line between two points (dbu) passes over a macro or
-# its halo, other than the macros named in own
+# The macros, other than those named in own, over which or over whose halo
+# the straight line between two points (dbu) passes
 proc crosses_macro {x0 y0 x1 y1 own} {
     set block [ord::get_db_block]
     set halo  [expr {$::env(MACRO_HALO) * [$block getDbUnitsPerMicron]}]
+    set found {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] || [$inst getName] in $own} continue
         set box [$inst getBBox]
@@ -218,11 +219,12 @@ proc crosses_macro {x0 y0 x1 y1 own} {
             set y [expr {$y0 + ($y1 - $y0) * $step / 40.0}]
             if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
                 $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
-                return 1
+                lappend found [$inst getName]
+                break
             }
         }
     }
-    return 0
+    return $found
 }
 
 # Nets that break a slew or capacitance limit on the extracted parasitics
@@ -232,9 +234,12 @@ proc crosses_macro {x0 y0 x1 y1 own} {
 # it found them: their routed wires are far longer than their Steiner trees.
 # Nets with a pin on each side of an SRAM are left alone, or with
 # CROSSING_NET_BUFFER at 1 get their buffer at the driver whatever the
-# limit: in the third attempt of run 014 the two halves of such a net, split
-# south of the weight SRAM, held the router at 9 to 34 markers over the
-# macro's Metal4 supply pins for 20 iterations.
+# limit, unless they cross one of CROSSING_KEEP_MACROS: in the third attempt
+# of run 014 the two halves of such a net, split south of the weight SRAM,
+# held the router at 9 to 34 markers over the macro's Metal4 supply pins
+# for 20 iterations, and in run 016's first try net26722, buffered at its
+# driver north of the weight SRAM, held it at 3 to 5 TopMetal1 markers over
+# the macro's pin edge.
 proc plan_electrical_buffers {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -264,22 +269,27 @@ proc plan_electrical_buffers {} {
         set loads {}
         set sx 0.0
         set sy 0.0
-        set crossing 0
+        set crossed {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             lassign [pin_location $iterm] x y
             set sx [expr {$sx + $x}]
             set sy [expr {$sy + $y}]
             lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            if {[crosses_macro $dx $dy $x $y [list [[$driver getInst] getName] [[$iterm getInst] getName]]]} {
-                set crossing 1
-            }
+            lappend crossed {*}[crosses_macro $dx $dy $x $y [list [[$driver getInst] getName] [[$iterm getInst] getName]]]
         }
         if {![llength $loads]} continue
         set share [expr {$kind eq "cap" ? 0.5 : 0.0}]
-        if {$crossing} {
-            if {!$::env(CROSSING_NET_BUFFER)} {
-                puts [format "ECO: %-30s %-5s %d loads across an SRAM, left alone" $name $kind [llength $loads]]
+        if {[llength $crossed]} {
+            set kept {}
+            foreach macro [lsort -unique $crossed] {
+                if {$macro in $::env(CROSSING_KEEP_MACROS)} {
+                    lappend kept $macro
+                }
+            }
+            if {!$::env(CROSSING_NET_BUFFER) || [llength $kept]} {
+                puts [format "ECO: %-30s %-5s %d loads across an SRAM %s, left alone" $name $kind [llength $loads] \
+                          [join [lsort -unique $crossed] {, }]]
                 continue
             }
             # The crossing stays in one piece, driven by the new buffer
@@ -531,6 +541,56 @@ proc place_changed {before} {
     check_placement -verbose
 }
 
+# Signal nets named at the markers of the router's last report
+proc marker_nets {report} {
+    set nets [dict create]
+    if {![file exists $report]} {
+        return {}
+    }
+    set stream [open $report]
+    foreach line [split [read $stream] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        # split, not list parsing, keeps the escaped brackets of odb names
+        foreach source [split [string trim $sources]] {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set nets $name 1
+            }
+        }
+    }
+    close $stream
+    dict keys $nets
+}
+
+# Detailed route of the changed nets; where markers stay, the wires of the
+# nets at them are taken up and routed again, up to ROUTE_RETRIES times. In
+# run 016 the first round's route ended its 40 iterations with 2 markers,
+# TopMetal1 spacing between signal nets over the weight SRAM, and its next
+# call held 3 for 20 iterations.
+proc route_changed {route_args report} {
+    detailed_route {*}$route_args
+    for {set retry 0} {$retry < $::env(ROUTE_RETRIES)} {incr retry} {
+        set names [marker_nets $report]
+        if {![llength $names]} {
+            return
+        }
+        puts "ECO: [llength $names] nets at router markers taken up and routed again: [join $names {, }]"
+        set block [ord::get_db_block]
+        global_route -start_incremental
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "router marker on $name, a net not in the database"
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route {*}$route_args
+    }
+}
+
 # Returns 1 when the round changed the database
 proc routed_round {index route_args} {
     set build $::build
@@ -601,10 +661,10 @@ proc routed_round {index route_args} {
     place_changed $before
     global_route -end_incremental -congestion_report_file $build/reports/${tag}_congestion.rpt
 
-    detailed_route {*}$route_args
+    route_changed $route_args $::drc_report
     for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
         repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-        detailed_route {*}$route_args
+        route_changed $route_args $::drc_report
     }
     return 1
 }

@@ -190,7 +190,9 @@ ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET 
 #   buffer at the driver, 0 leaves them alone (run 014's third attempt had
 #   split one such net halfway, over the weight SRAM, and the router held;
 #   at the driver, a scratch run on run 015's routed database routed clean
-#   and ended with no electrical violation)
+#   and ended with no electrical violation); CROSSING_KEEP_MACROS: macros
+#   whose crossing nets are left alone all the same (run 016's first try
+#   held the router over the weight SRAM's pin edge)
 # SHIFT_HOLD_STAGE: least delay of one SHIFT_HOLD_CELL at the fast corner
 #   (0.24 ns in Liberty at the smallest load and slew, less the 5% derate)
 # ROUTED_HOLD_CELL, ROUTED_HOLD_STAGE: delay cell put in front of an
@@ -205,6 +207,7 @@ CLOCK_SINK_SLEW     ?= 0.16
 SRAM_LEAD_WINDOW    ?= 0.32 0.48
 NET_BUFFER          ?= sg13g2_buf_8
 CROSSING_NET_BUFFER ?= 1
+CROSSING_KEEP_MACROS ?= u_adapt_engine.u_weight_ram.u_macro
 SHIFT_SDC           ?= constraints/shift.sdc
 SHIFT_HOLD_CELL     ?= sg13g2_dlygate4sd3_1
 SHIFT_HOLD_STAGE    ?= 0.22
@@ -217,10 +220,11 @@ ROUTED_HOLD_CELL    ?= sg13g2_dlygate4sd3_1
 ROUTED_HOLD_STAGE   ?= 0.22
 HOLD_CELL_LIMIT     ?= 2
 HOLD_CELL_SETUP_ROOM ?= 1.0
+ROUTE_RETRIES       ?= 2
 ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_TAP_WINDOW CLOCK_SINK_SLEW SRAM_LEAD_WINDOW NET_BUFFER \
-                       CROSSING_NET_BUFFER SHIFT_SDC SHIFT_HOLD_CELL SHIFT_HOLD_STAGE SHIFT_HOLD_MARGIN ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN \
+                       CROSSING_NET_BUFFER CROSSING_KEEP_MACROS SHIFT_SDC SHIFT_HOLD_CELL SHIFT_HOLD_STAGE SHIFT_HOLD_MARGIN ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN \
                        ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTED_HOLD_CELL ROUTED_HOLD_STAGE HOLD_CELL_LIMIT \
-                       HOLD_CELL_SETUP_ROOM
+                       HOLD_CELL_SETUP_ROOM ROUTE_RETRIES
 
 # Final database, parasitics and stream
 FILL_CELLS    ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
