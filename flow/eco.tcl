@@ -287,6 +287,26 @@ proc plan_electrical_buffers {} {
                     lappend kept $macro
                 }
             }
+            if {[llength $kept] && $::env(CROSSING_KEPT_FIX)} {
+                # Across a kept macro: a larger driver where the cell has
+                # one, so that the net stays in one piece, or else a buffer
+                # at the driver (a buffer on the loads' side would see the
+                # same slew at its input)
+                set inst   [$driver getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(sg13g2_(?:inv|buf))_[12]$} $master -> base]} {
+                    lappend ::driver_swaps [list [$inst getName] ${base}_4]
+                    puts [format "ECO: %-30s %-5s %d loads across %s, driver %s to %s" $name $kind [llength $loads] \
+                              [join $kept {, }] $master ${base}_4]
+                    continue
+                }
+                if {![string match sg13g2_sdf* $master]} {
+                    lappend plan [list $loads [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
+                    puts [format "ECO: %-30s %-5s %d loads across %s, buffer at the driver" \
+                              $name $kind [llength $loads] [join $kept {, }]]
+                    continue
+                }
+            }
             if {!$::env(CROSSING_NET_BUFFER) || [llength $kept]} {
                 puts [format "ECO: %-30s %-5s %d loads across an SRAM %s, left alone" $name $kind [llength $loads] \
                           [join [lsort -unique $crossed] {, }]]
@@ -301,6 +321,17 @@ proc plan_electrical_buffers {} {
         puts [format "ECO: %-30s %-5s %d loads, buffer at (%.1f, %.1f)" $name $kind [llength $loads] $cx $cy]
     }
     return $plan
+}
+
+# Each entry names an instance and the master that it takes
+proc apply_driver_swaps {plan} {
+    set block [ord::get_db_block]
+    foreach entry $plan {
+        lassign $entry name master
+        if {![[$block findInst $name] swapMaster [[ord::get_db] findMaster $master]]} {
+            error "$name does not take $master"
+        }
+    }
 }
 
 # Each entry of the plan takes its load pins to a new buffer at the location
@@ -614,7 +645,9 @@ proc routed_round {index route_args} {
     set electrical [electrical_count]
     set taps       [plan_port_taps]
     set sinks      [plan_sink_buffers]
+    set ::driver_swaps {}
     set wires      [plan_electrical_buffers]
+    set swaps      $::driver_swaps
     set ::sram_retaps {}
     set ::sram_clock_changed {}
     set trims      [plan_sram_trims]
@@ -627,7 +660,7 @@ proc routed_round {index route_args} {
           [llength $holds] hold cells"
     if {$index > $::env(ROUTED_ECO_ROUNDS) ||
         $misses + $electrical + [llength $taps] + [llength $sinks] + [llength $wires] + [llength $trims] +
-        [llength $retaps] + [llength $shift] + [llength $holds] == 0} {
+        [llength $retaps] + [llength $shift] + [llength $holds] + [llength $swaps] == 0} {
         return 0
     }
 
@@ -641,6 +674,7 @@ proc routed_round {index route_args} {
     estimate_parasitics -placement
     apply_port_taps $taps
     apply_sram_retaps $retaps
+    apply_driver_swaps $swaps
     foreach {plan cell prefix} [list $sinks $::env(CTS_LEAF_BUFFER) clock_sink $wires $::env(NET_BUFFER) net_buffer \
                                     $holds $::env(ROUTED_HOLD_CELL) hold_cell] {
         estimate_parasitics -placement
