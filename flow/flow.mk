@@ -194,8 +194,9 @@ ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET 
 #   whose crossing nets are left alone all the same (run 016's first try
 #   held the router over the weight SRAM's pin edge); CROSSING_KEPT_FIX: 1
 #   gives their inv and buf drivers the _4 size and the others but scan
-#   flops a buffer at the driver (a scratch run on run 016's routed
-#   database at 8 threads so ended with no violation and no marker)
+#   flops a buffer at the driver (a scratch run on the routed
+#   database of runs 015 and 016 at 8 threads so ended with no violation
+#   and no marker)
 # SHIFT_HOLD_STAGE: least delay of one SHIFT_HOLD_CELL at the fast corner
 #   (0.24 ns in Liberty at the smallest load and slew, less the 5% derate)
 # ROUTED_HOLD_CELL, ROUTED_HOLD_STAGE: delay cell put in front of an
