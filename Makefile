@@ -89,6 +89,21 @@ rail-vias-selftest: $(FLOW_BUILD)/2_4_scan.odb
 	grep "Metal1 rails without a via stack" $(BUILD)/rails_bad/logs/2_5_pdn.log
 
 # ----------------------------------------------------------------------------
+# Antenna probes on the final GDS
+# ----------------------------------------------------------------------------
+
+# The kit's KLayout antenna deck, as shipped and in the stricter reading that
+# counts a diode at a metal only once that metal joins it. Neither is part of
+# the sign-off (whose antenna item reads the routed database): README 4.
+FINAL_GDS ?= $(FLOW_BUILD)/final/$(DESIGN).gds
+.PHONY: antenna-deck antenna-strict
+antenna-deck:
+	$(PYTHON) scripts/antenna_deck.py $(FINAL_GDS) $(DESIGN) $(BUILD)/checks/antenna_deck
+
+antenna-strict:
+	$(PYTHON) scripts/antenna_deck.py $(FINAL_GDS) $(DESIGN) $(BUILD)/checks/antenna_deck --strict
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 
