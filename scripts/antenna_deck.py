@@ -1,24 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
 # antenna_deck.py
-# Runs the kit's KLayout antenna deck on the final GDS, as shipped or in a
-# stricter reading, and lists every gate over a ratio limit
+# Kit antenna deck on the final GDS
 # ============================================================================
-#
-# The kit's deck decides whether a gate has a protection diode on the whole
-# net, once all layers are joined. A gate whose driver is joined only by a
-# higher metal thus counts as protected while the lower metals are etched.
-# The stricter reading (--strict) judges the diode layer by layer: at each
-# metal, only a diode joined up to that metal protects the gate, and an
-# unprotected gate is held to Ant.b's ratio. The deck is derived at run time
-# into the output folder; nothing of the kit is kept in the repository.
-#
-# The script fails when the kit's deck is missing, when the derivation does
-# not take (a pattern not found), when KLayout fails or times out, when its
-# report is missing or has an item whose values cannot be read, and when a
-# gate is over --limit (default: none allowed, every item counts).
-#
-# Usage: antenna_deck.py GDS TOP OUT [--strict] [--limit R] [--timeout S]
+
+# The kit's deck credits a gate with a diode once any contacted diffusion
+# joins its net, at whatever metal. With --strict, a diode counts at a metal
+# only when that metal or a lower one joins it. The stricter deck is derived
+# at run time into the output folder, and a pattern that no longer matches
+# fails the run.
 
 import argparse
 import os
