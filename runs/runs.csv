@@ -16,3 +16,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_
 015,2026-12-21,cbb5dae (to 5_2) and 56cbd6c,sign-off (make signoff from an empty folder),0.054,0.000,-0.007,0,0,983922,53.44,"SIGNOFF FAIL: slack failed only on a pending setup row that matched nothing (setup +0.0535 ns); hold -0.007 ns on 1 endpoint; 9 slew and 15 capacitance pins on nets across SRAMs; DRC and LVS pass; own clock report fails on the estimate SRAM lead of 0.160 ns; see 015_make_signoff.rst"
 016,2026-12-22,5987578 (5_3) and 987d3a3 (sign-off) on run 015's 5_2_droute.odb,sign-off (make eco then make signoff),0.083,0.000,0.013,0,0,983349,53.42,"SIGNOFF OPEN: only electrical open (6 slew and 4 capacitance pins at the slow corner on seven nets across the weight SRAM); hold cells decided on the extraction, estimate SRAM clock moved up its tree (lead 0.362 ns), nets across the other SRAMs buffered at the driver; every own check passes; see 016_eco_closure.rst"
 017,2026-12-22,083ff61 (5_3) and 2595ec1 (sign-off) on run 015's 5_2_droute.odb,sign-off (make eco then make signoff),0.063,0.000,0.035,0,0,983436,53.43,"SIGNOFF PASS, 29 items; nets across the weight SRAM take a larger driver or a driver buffer; no pending row; every own check passes; see 017_weight_sram_nets.rst"
+018,2026-12-22,cba2b82,sign-off (make signoff from an empty folder),0.063,0.000,0.035,0,0,983436,53.43,"SIGNOFF PASS, 29 items, no pending row; every stage database and the final netlist equal those of runs 015 and 017; every own check passes; 2 h 20 min on this machine; see 018_clean_rebuild.rst"
