@@ -77,9 +77,16 @@ reason for each.
 Antenna probes
 ==============
 
-The kit's KLayout antenna deck was run on the GDS of run 017, which is the
-same layout, by ``scripts/antenna_deck.py``. The deck as shipped finds no
-violation. In the stricter reading, three nets break Ant.b's ratio of 200
+The kit's KLayout antenna deck was run on the GDS of this run by ``make
+antenna-deck`` and ``make antenna-strict`` (15 minutes each). The deck as
+shipped finds no violation::
+
+   reading kit: 0 items on 0 gate polygons, 0 over any item
+   ANTENNA_DECK PASS (kit reading)
+   reading strict: 24 items on 6 gate polygons, 6 over any item
+   ANTENNA_DECK FAIL 6 gate polygons over any item (strict reading)
+
+In the stricter reading, three nets break Ant.b's ratio of 200
 (202.6, 200.4 and 200.3), each from the metal below the one that joins its
 driver. README section 4 lists them as an open point. They were not given
 diodes, and neither probe is part of the sign-off.
