@@ -70,12 +70,16 @@ xcheck-selftest:
 	! cmp -s rtl/host_output.sv $(BUILD)/xcheck_bad/rtl/host_output.sv
 	! scripts/reset_xcheck.sh --rtl-dir $(BUILD)/xcheck_bad/rtl --out $(BUILD)/xcheck_bad/run
 
-# The floorplan check must fail on a placed database with two pins swapped
+# The floorplan check must fail on a placed database with two pins swapped,
+# and on a flow whose outline setting leaves the fixed outline
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: $(FLOW_BUILD)/3_4_place.odb
 	mkdir -p $(BUILD)/floorplan_bad
 	$(OPENROAD) -python scripts/swap_pins.py $(FLOW_BUILD)/3_4_place.odb $(BUILD)/floorplan_bad/swapped.odb "axi_wdata[3]" "axi_wdata[4]"
 	! $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_DB=$(BUILD)/floorplan_bad/swapped.odb
+	! $(FLOW_ENV) DIE_WIDTH=2760 $(OPENROAD) -python scripts/check_floorplan.py $(FLOW_BUILD)/3_4_place.odb \
+	    > $(BUILD)/floorplan_bad/outline.log
+	grep -q "^FAIL  outline" $(BUILD)/floorplan_bad/outline.log
 
 # The grid stage's rail check must fail on the grid built with the SRAM
 # keep-out at the full instance halo, which loses the stacks of two rails

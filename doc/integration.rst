@@ -12,8 +12,9 @@ Machakos-DIV integration notes
 
 Machakos-DIV is a hard block of IHP SG13G2 with two clocks, one reset for each
 clock, 260 signal pins on its south edge and ten supply pins on its north edge.
-The outline is 2,750 x 1,838 um as the flow sets it now. The outline is fixed
-at RTL freeze and does not change after that, nor does the pin order. Its
+The outline is 2,750 x 1,838 um (5,054,500 um², measured by the sign-off in
+run 018). It was fixed at RTL freeze and does not change, nor does the pin
+order. Its
 ports, registers and link rules are defined in the Machakos-DIV interface
 specification, and its implementation in the Machakos-DIV specification.
 

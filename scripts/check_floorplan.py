@@ -20,6 +20,8 @@ SIGNAL_TOP = "TopMetal1"
 POWER_ONLY = "TopMetal2"
 CORE_CHAINS = 7
 REG_CHAINS = 1
+# Outline fixed at RTL freeze (um)
+FIXED_OUTLINE = (2750.0, 1838.0)
 FIRST_STAGES = ("u_core_reset_sync.stage1", "u_reg_reset_sync.stage1")
 SECOND_STAGES = ("u_core_reset_sync.stage2", "u_reg_reset_sync.stage2")
 
@@ -50,6 +52,20 @@ def box_text(block, box):
 
 def overlaps(a, b):
     return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+def check_outline(block, report):
+    die = block.getDieArea()
+    placed = (microns(block, die.dx()), microns(block, die.dy()))
+    flow = (setting("DIE_WIDTH", float), setting("DIE_HEIGHT", float))
+    report.line("outline", placed == FIXED_OUTLINE and flow == FIXED_OUTLINE and die.xMin() == 0 and die.yMin() == 0,
+                f"die {placed[0]:g} x {placed[1]:g} um at ({microns(block, die.xMin()):g}, "
+                f"{microns(block, die.yMin()):g}), flow setting {flow[0]:g} x {flow[1]:g} um, "
+                f"fixed {FIXED_OUTLINE[0]:g} x {FIXED_OUTLINE[1]:g} um")
 
 
 # ----------------------------------------------------------------------------
@@ -380,6 +396,7 @@ def main():
         raise SystemExit(f"check_floorplan: {path} holds no design")
 
     report = Report()
+    check_outline(block, report)
     check_utilization(block, report)
     check_macros(block, report)
     check_signal_pins(block, report, spec)
