@@ -544,6 +544,85 @@ proc plan_shift_chains {odb spef} {
 }
 
 # ----------------------------------------------------------------------------
+# Antennas near the limit
+# ----------------------------------------------------------------------------
+
+# Gate pins whose ratio on the routed wires is above ANTENNA_NEAR (%) of the
+# limit on some layer, one entry a net with the worst pin first. The repair
+# after each route acts only on nets that break the rule, so a net that ends
+# just under it gets no diode: in run 018 the input of fanout28116 read 199.65
+# of 200, and the kit's deck, counting a diode only from the metal that joins
+# it, found it and two more nets over. A net that already has a diode is left
+# out, because the checker then reads it far below the limit.
+proc plan_antenna_diodes {report} {
+    check_antennas -verbose -report_file $report
+    set near [expr {$::env(ANTENNA_NEAR) / 100.0}]
+    set worst [dict create]
+    set stream [open $report]
+    set net ""
+    set pin ""
+    set ratio 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^Net: (.*)$} $line -> net]} continue
+        if {[regexp {^  Pin:\s+(\S+)} $line -> pin]} continue
+        if {[regexp {area ratio:\s+(\S+)} $line -> ratio]} continue
+        if {![regexp {Required ratio:\s+(\S+)} $line -> required] || $required <= 0} continue
+        set share [expr {$ratio / $required}]
+        if {$share > $near && (![dict exists $worst $net] || [lindex [dict get $worst $net] 1] < $share)} {
+            dict set worst $net [list $pin $share]
+        }
+    }
+    close $stream
+    if {$net eq ""} {
+        error "antenna report $report lists no net"
+    }
+    set block [ord::get_db_block]
+    set plan {}
+    dict for {name entry} $worst {
+        lassign $entry pin share
+        set db_net [$block findNet $name]
+        if {$db_net eq "NULL"} {
+            error "antenna report names $name, a net not in the database"
+        }
+        set protected 0
+        foreach iterm [$db_net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_DIODE)} {
+                set protected 1
+            }
+        }
+        if {$protected} continue
+        puts [format "ECO: antenna %-48s %-40s %.1f%% of the limit" $name $pin [expr {100 * $share}]]
+        lappend plan [list $name $pin]
+    }
+    return $plan
+}
+
+# One diode a net, placed at the gate pin and legalised with the other new cells
+proc apply_antenna_diodes {plan} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+    set index 0
+    foreach entry $plan {
+        lassign $entry name pin
+        while {[$block findInst antenna_near_$index] ne "NULL"} {
+            incr index
+        }
+        set slash [string last / $pin]
+        set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$inst eq "NULL" || $iterm eq "NULL"} {
+            error "antenna pin $pin not in the database"
+        }
+        lassign [pin_location $iterm] x y
+        set diode [odb::dbInst_create $block $master antenna_near_$index]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$block findNet $name]
+        incr index
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Round
 # ----------------------------------------------------------------------------
 
@@ -654,13 +733,14 @@ proc routed_round {index route_args} {
     set retaps     $::sram_retaps
     set shift      [plan_shift_chains $build/$tag.odb $build/$tag.spef]
     set holds      [plan_hold_cells]
+    set diodes     [plan_antenna_diodes $build/reports/5_3_antenna_ratios.rpt]
     puts "ECO: round $index, $misses corner checks with negative slack, $electrical electrical violations,\
           [llength $taps] port taps, [llength $sinks] sink buffers, [llength $wires] net buffers,\
           [llength $trims] SRAM trims, [llength $retaps] SRAM taps, [llength $shift] shift-mode hold chains,\
-          [llength $holds] hold cells"
+          [llength $holds] hold cells, [llength $diodes] nets above $::env(ANTENNA_NEAR)% of the antenna limit"
     if {$index > $::env(ROUTED_ECO_ROUNDS) ||
         $misses + $electrical + [llength $taps] + [llength $sinks] + [llength $wires] + [llength $trims] +
-        [llength $retaps] + [llength $shift] + [llength $holds] + [llength $swaps] == 0} {
+        [llength $retaps] + [llength $shift] + [llength $holds] + [llength $swaps] + [llength $diodes] == 0} {
         return 0
     }
 
@@ -683,6 +763,7 @@ proc routed_round {index route_args} {
     estimate_parasitics -placement
     apply_chains $trims $::env(BALANCE_BUFFER)
     apply_chains $shift $::env(SHIFT_HOLD_CELL)
+    apply_antenna_diodes $diodes
     estimate_parasitics -placement
     # The extracted parasitics then replace the estimate on every net that
     # they cover

@@ -197,13 +197,16 @@ ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET 
 #   flops a buffer at the driver (a scratch run on the routed
 #   database of runs 015 and 016 at 8 threads so ended with no violation
 #   and no marker)
+# ANTENNA_NEAR: antenna ratio, in % of the limit on the routed wires, above
+#   which a net gets a diode at its worst gate pin (the margin of
+#   ANTENNA_MARGIN, which the repair applies only to nets over the limit)
 # SHIFT_HOLD_STAGE: least delay of one SHIFT_HOLD_CELL at the fast corner
 #   (0.24 ns in Liberty at the smallest load and slew, less the 5% derate)
 # ROUTED_HOLD_CELL, ROUTED_HOLD_STAGE: delay cell put in front of an
 #   endpoint that misses hold on the extraction, and its least delay at the
 #   fast corner; HOLD_CELL_LIMIT: most cells for one endpoint;
 #   HOLD_CELL_SETUP_ROOM: slow-corner setup slack (ns) needed for each cell
-ROUTED_ECO_ROUNDS   ?= 3
+ROUTED_ECO_ROUNDS   ?= 4
 PORT_SKEW_TARGET    ?= 0.45
 PORT_TAP_RADIUS     ?= 150
 PORT_TAP_WINDOW     ?= 0.25
@@ -226,10 +229,11 @@ ROUTED_HOLD_STAGE   ?= 0.22
 HOLD_CELL_LIMIT     ?= 2
 HOLD_CELL_SETUP_ROOM ?= 1.0
 ROUTE_RETRIES       ?= 2
+ANTENNA_NEAR        ?= 90
 ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_TAP_WINDOW CLOCK_SINK_SLEW SRAM_LEAD_WINDOW NET_BUFFER \
                        CROSSING_NET_BUFFER CROSSING_KEEP_MACROS CROSSING_KEPT_FIX SHIFT_SDC SHIFT_HOLD_CELL SHIFT_HOLD_STAGE SHIFT_HOLD_MARGIN ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN \
                        ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTED_HOLD_CELL ROUTED_HOLD_STAGE HOLD_CELL_LIMIT \
-                       HOLD_CELL_SETUP_ROOM ROUTE_RETRIES
+                       HOLD_CELL_SETUP_ROOM ROUTE_RETRIES ANTENNA_NEAR
 
 # Final database, parasitics and stream
 FILL_CELLS    ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
