@@ -69,7 +69,7 @@
       "+test=restart",
       "+test=delay +d=0",
       "+test=delay +d=113",
-      "+test=delay +d=511",
+      "+test=delay +d=511 +pair_interval=160",
       "+test=reference",
       "+test=slope",
       "+test=tones",
