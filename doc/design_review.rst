@@ -35,10 +35,12 @@ come from the cases in tests/cases/. Model tests run with ``make model-test``.
                                                               negates the estimates.
    DR-2   high      The window was framed at the input while  The window mark is held for D slots by a      ``+test=delay +d=0``,
                     the residuals use x(n - D). At D = 150    counter, and a change of D restarts the       ``+test=delay +d=113`` and
-                    the first 38 samples of each window came  framing. The symbol latency counts from the   ``+test=delay +d=511`` against the
-                    from the previous symbol, and at D = 23   input, D included.                            model, and the sign-off bound of
-                    the phase slope cost about 2 dB in                                                      345,600 on
-                    mid-partition.                                                                          ``symbol_latency_cycles``
+                    the first 38 samples of each window came  framing. The symbol latency counts from the   ``+test=delay +d=511
+                    from the previous symbol, and at D = 23   input, D included.                            +pair_interval=160`` against the
+                    the phase slope cost about 2 dB in                                                      model, the bound of 345,600 on its
+                    mid-partition.                                                                          latency at 95 and at 160 cycles a
+                                                                                                            pair, and the sign-off bound on
+                                                                                                            ``symbol_latency_cycles``
    DR-3   high      A radix-2 transform of 2,048 points       The table holds k = 1 to 256, and W^0         ``+test=tones`` (bins that use k =
                     needs W^k at 257 octant points. Storing   bypasses the multiplier. The register window  256 and k = 768, compared
                     k = 0 to 255 leaves out the 45 degree     gives the angle of every word.                bit-exactly), the model's check

@@ -198,30 +198,35 @@ simulation of the RTL of each unit on the workload case.
 
 The symbol latency counts from the input of the last sample of a window to the
 last soft value of that symbol. The residual that holds the last sample is
-built D slots after the sample arrives, and the latency grows with D. Table 2.4
-gives the worst case, at D = 511. The bench offers inputs in every cycle, so
-its pairs arrive once per pair interval of 95 cycles. The slowest rate that the
-block serves is the nominal one pair per 160 cycles, which adds
-D x (160 - 95) cycles.
+built D slots after the sample arrives, so the latency grows with D and with
+the spacing of the pairs. Table 2.4 gives the worst case, at D = 511. Its
+measured latencies are bench figures on the RTL, from the bench
+``+test=delay +d=511 +pair_interval=160`` run. That run offers its case first
+with both valid signals held high, so a pair is accepted once per pair
+interval of 95 cycles.
+After a restart it offers the case again at the nominal rate, with exactly one
+pair every 160 cycles, which is the slowest rate that the block serves.
 
 .. table:: 2.4 Worst symbol latency at D = 511
 
    ===================================  ======================  ======================
-   Part                                 Bench, 95 cycles a      Nominal, 160 cycles a
-                                        pair                    pair
+   Part                                 Inputs always valid,    Nominal, 160 cycles a
+                                        95 cycles a pair        pair
    ===================================  ======================  ======================
    D slots, 511 pair intervals          48,545                  81,760
    FFT, estimator and combiner          102,359                 102,359
    Last slot, swap and unit hand-offs   82                      82
-   Symbol latency                       150,986 (measured)      184,201
+   Symbol latency, measured             150,986                 184,201
    Limit, one symbol period             345,600                 345,600
    ===================================  ======================  ======================
 
-The third row is what the measured latency leaves after the other parts. At the
-nominal rate the margin is 161,399 cycles. At the reset value D = 18 the bench
-measures 104,151 cycles. The processing after a swap also ends well within the
-194,560 cycles in which the next window fills at the bench's rate, so the bank
-is free long before the next swap takes it back.
+The third row is what the measured latency leaves after the other parts. It is
+82 cycles at both rates, which shows that the processing after a swap does not
+depend on the input rate. At the nominal rate the margin is 161,399 cycles. At the reset
+value D = 18 the bench measures 104,151 cycles at 95 cycles a pair. The
+processing after a swap also ends well within the 194,560 cycles in which the
+next window fills at the bench's rate, so the bank is free long before the
+next swap takes it back.
 
 2.6 Channel estimator
 ---------------------
@@ -755,7 +760,8 @@ each and the check that holds it.
    ===========================  ==========================================  ==========  ================================
    Cells at synthesis           1.5 x 62,000                                1           sign-off size
    Pair interval                160 cycles                                  2.3         bench figure
-   Symbol latency               345,600 cycles                              2.5         bench figure
+   Symbol latency               345,600 cycles                              2.5         bench figures, D = 511 at the
+                                                                                        nominal rate
    Utilization                  53%, final routed database                  6.1         own check on the routed database
    SRAM read path               no negative slack                           8           sign-off timing
    Clock uncertainty            250 ps setup, 50 ps hold                                sign-off timing
@@ -779,24 +785,28 @@ whole run rebuilds the block from a clean checkout to GDS and runs the command
 together with the project's own checks.
 
 The workload run of the bench (``+test=workload``) drives full-scale
-two-branch signals with both loops adapting and prints the figures of table
-10.1, each on a ``FIGURE`` line. The run ``+test=delay +d=511`` prints the
-symbol latency at D = 511 as ``symbol_latency_d511_cycles``.
+two-branch signals with both loops adapting and prints the first four figures
+of table 10.1, each on a ``FIGURE`` line. The run ``+test=delay +d=511
++pair_interval=160`` prints the last two. The bench fails a run in which a
+figure is outside its bound.
 
 .. table:: 10.1 Bench figures
 
-   =========================  ====================================================  ===============
-   Figure                     Meaning                                               Bound
-   =========================  ====================================================  ===============
-   ``pair_interval_cycles``   longest interval between accepted pairs, inputs       160 at most
-                              always valid, after the first window
-   ``symbol_latency_cycles``  from the input of the last sample of a window to the  345,600 at most
-                              last soft value of that symbol, worst symbol, D
-                              included
-   ``peak_start_ns``          start of the window in which the FFT transforms both  power window
-                              branches while both loops adapt
-   ``peak_end_ns``            end of that window                                    power window
-   =========================  ====================================================  ===============
+   =================================  ====================================================  ===============
+   Figure                             Meaning                                               Bound
+   =================================  ====================================================  ===============
+   ``pair_interval_cycles``           longest interval between accepted pairs, inputs       160 at most
+                                      always valid, after the first window
+   ``symbol_latency_cycles``          from the input of the last sample of a window to the  345,600 at most
+                                      last soft value of that symbol, worst symbol, D
+                                      included
+   ``peak_start_ns``                  start of the window in which the FFT transforms both  power window
+                                      branches while both loops adapt
+   ``peak_end_ns``                    end of that window                                    power window
+   ``symbol_latency_d511_cycles``     symbol latency at D = 511, inputs always valid        345,600 at most
+   ``symbol_latency_nominal_cycles``  symbol latency at D = 511, exactly one pair offered   345,600 at most
+                                      every 160 cycles
+   =================================  ====================================================  ===============
 
 The power window is the peak window, so power, IR drop and the EM check are
 judged at peak. The project's own checks cover what the command does not
@@ -843,8 +853,9 @@ typical corner of the cells and SRAMs, so it is an estimate.
                                                                                                         ``channel_estimator``
    Combiner, per symbol (cycles)       about 1,500                  4,693                               RTL simulation of ``mrc_combiner``
    ``symbol_latency_cycles``, D = 18                                104,151                             bench ``+test=workload``
-   Symbol latency, D = 511 (cycles)    about 204,400 at 160 cycles  150,986 at 95 cycles a pair         bench ``+test=delay +d=511``
-                                       a pair
+   Symbol latency, D = 511 (cycles)    about 204,400 at 160 cycles  184,201 at 160 cycles a pair        bench ``+test=delay +d=511
+                                       a pair                       (nominal), 150,986 at 95 cycles a   +pair_interval=160``, RTL
+                                                                    pair
    SRAM clock lead, slow corner (ns)   0.3 to 0.5                   0.35 to 0.48 before routing;        clock stage ``4_3_repair``; own
                                                                     0.295 to 0.620 routed, ten outside  clock report, run 007
    Scan                                every flip-flop, 8 chains    7,209 ``sg13g2_sdfrbpq_1`` in 8     stitch stage ``3_2_stitch``
