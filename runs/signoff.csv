@@ -5,6 +5,7 @@ machakos_div,bench_peak_end_ns,2.43277e+06
 machakos_div,bench_peak_start_ns,1.67512e+06
 machakos_div,bench_symbol_latency_cycles,104151
 machakos_div,bench_symbol_latency_d511_cycles,150986
+machakos_div,bench_symbol_latency_nominal_cycles,184201
 machakos_div,cell_area_um2,983436
 machakos_div,core_area_um2,4.85484e+06
 machakos_div,die_area_um2,5.0545e+06
