@@ -213,6 +213,51 @@ scan-shift-selftest:
 	    --out $(CHECKS)/scan_bad/run
 
 # ----------------------------------------------------------------------------
+# Integrator reports
+# ----------------------------------------------------------------------------
+
+# Plain text reports from the final database and the sign-off run, one file
+# each. The timing report starts its own OpenSTA sessions for path stages.
+HANDOFF_REPORTS ?= $(BUILD)/handoff/reports
+REPORT_KIT       = --slow-libs "$(SLOW_LIB) $(MACRO_SLOW_LIBS)" --fast-libs "$(FAST_LIB) $(MACRO_FAST_LIBS)" \
+                   --openroad "$(OPENROAD)"
+.PHONY: handoff-reports handoff-reports-selftest
+
+handoff-reports:
+	mkdir -p $(HANDOFF_REPORTS)
+	$(CHECK_LIMIT) $(OPENROAD) -python scripts/em_check.py $(SIGNOFF_RUN) --odb $(FINAL_ODB) --lef $(TECH_LEF) \
+	    --em-report $(HANDOFF_REPORTS)/em.rpt --ir-report $(HANDOFF_REPORTS)/ir.rpt
+	$(CHECK_LIMIT) $(OPENROAD) -python scripts/trunk_widths.py $(FINAL_ODB) --run $(SIGNOFF_RUN) \
+	    --report $(HANDOFF_REPORTS)/trunks.rpt
+	$(CHECK_LIMIT) $(PYTHON) scripts/timing_report.py $(SIGNOFF_RUN) --odb $(FINAL_ODB) $(REPORT_KIT) \
+	    --work $(BUILD)/handoff/timing_sessions --report $(HANDOFF_REPORTS)/timing.rpt
+	CLOCK_DB=$(FINAL_ODB) CLOCK_CORNER=slow CLOCK_HANDOFF=$(HANDOFF_REPORTS)/clocks.rpt CLOCK_RUN=$(SIGNOFF_RUN) \
+	    $(CLOCK_KIT) $(CHECK_LIMIT) $(OPENROAD) scripts/clock_report.tcl
+	$(PYTHON) scripts/power_report.py $(SIGNOFF_RUN) --odb $(FINAL_ODB) --report $(HANDOFF_REPORTS)/power.rpt
+
+# A setup report cut inside a path, and a current file with a line that is
+# not CSV; each report script must fail and write no report
+REPORTS_BAD = $(BUILD)/handoff/reports_bad
+handoff-reports-selftest:
+	rm -rf $(REPORTS_BAD)
+	mkdir -p $(REPORTS_BAD)/run/ir $(REPORTS_BAD)/run/parasitics
+	cp -r $(SIGNOFF_RUN)/timing $(REPORTS_BAD)/run/
+	for spef in $(SIGNOFF_RUN)/parasitics/*.spef; do ln -s $(abspath $$spef) $(REPORTS_BAD)/run/parasitics/; done
+	head -n 120 $(SIGNOFF_RUN)/timing/func/slow_1p08V_125C/setup.rpt \
+	    > $(REPORTS_BAD)/run/timing/func/slow_1p08V_125C/setup.rpt
+	! $(PYTHON) scripts/timing_report.py $(REPORTS_BAD)/run --odb $(FINAL_ODB) $(REPORT_KIT) \
+	    --work $(REPORTS_BAD)/timing_sessions --report $(REPORTS_BAD)/timing.rpt > $(REPORTS_BAD)/timing.log
+	grep -q "^TIMING_REPORT FAIL path at line 98 of .*setup.rpt ends before its slack" $(REPORTS_BAD)/timing.log
+	test ! -e $(REPORTS_BAD)/timing.rpt
+	cp $(SIGNOFF_RUN)/report.json $(REPORTS_BAD)/run/
+	cp $(SIGNOFF_RUN)/ir/VDD.current.csv $(REPORTS_BAD)/run/ir/
+	sed '9s/,/;/' $(SIGNOFF_RUN)/ir/VSS.current.csv > $(REPORTS_BAD)/run/ir/VSS.current.csv
+	! $(OPENROAD) -python scripts/em_check.py $(REPORTS_BAD)/run --odb $(FINAL_ODB) --lef $(TECH_LEF) \
+	    --em-report $(REPORTS_BAD)/em.rpt --ir-report $(REPORTS_BAD)/ir.rpt > $(REPORTS_BAD)/em.log
+	grep -q "^EM_CHECK FAIL unreadable line 9 of .*VSS.current.csv" $(REPORTS_BAD)/em.log
+	test ! -e $(REPORTS_BAD)/em.rpt && test ! -e $(REPORTS_BAD)/ir.rpt
+
+# ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
 

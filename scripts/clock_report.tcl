@@ -7,7 +7,8 @@
 #     openroad -threads 4 -no_init -exit scripts/clock_report.tcl
 #
 # CLOCK_PARASITICS=placement estimates wires from placement, for a database
-# that has its trees but is not routed yet.
+# that has its trees but is not routed yet. CLOCK_HANDOFF names a report file
+# for the integrator, CLOCK_RUN the sign-off run named in its header.
 
 proc fail {message} {
     puts "CLOCK_REPORT FAIL $message"
@@ -30,6 +31,7 @@ set sdc         [setting FUNC_SDC constraints/func.sdc]
 set clocks      {core_clk reg_clk}
 set static_pins {scan_en test_mode}
 set sram_early  {0.3 0.5}
+set port_groups {branch* soft_* host_* axi_*}
 
 # ----------------------------------------------------------------------------
 # Kit and database
@@ -160,6 +162,9 @@ proc clock_of {pin} {
 
 # Port registers: the first register of each input, the last of each output
 set port_registers {}
+foreach pattern $port_groups {
+    set by_port($pattern) {}
+}
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in $clocks || $name in $static_pins || $name in {VDD VSS}} continue
@@ -169,6 +174,12 @@ foreach port [get_ports *] {
         set reached [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
     }
     lappend port_registers {*}$reached
+    foreach pattern $port_groups {
+        if {[string match $pattern $name]} {
+            lappend by_port($pattern) {*}$reached
+            break
+        }
+    }
 }
 set port_registers [register_clocks $port_registers]
 foreach clock $clocks {
@@ -249,6 +260,84 @@ if {[llength $sram_pins] && [info exists clock_mean(core_clk)]} {
 foreach clock $clocks {
     set period [get_property [get_clocks $clock] period]
     puts [format "%-26s %.3f ns from the mean, judged by signoff" "$clock bound" [expr {max(0.03 * $period, 0.5)}]]
+}
+
+# Local skew: the worst pair of the timer's skew report, uncertainty left out
+set handoff [setting CLOCK_HANDOFF ""]
+if {$handoff ne ""} {
+    foreach check {setup hold} {
+        sta::redirect_string_begin
+        report_clock_skew -$check -digits 4
+        set text [sta::redirect_string_end]
+        foreach clock $clocks {
+            set pattern "Clock $clock\n\\s*(\\S+) source latency (\\S+) \\S\n\\s*(\\S+) target latency (\\S+) \\S\n\\s*(\\S+) clock uncertainty\n\\s*(\\S+) CRPR\n-+\n\\s*(\\S+) $check skew"
+            if {![regexp $pattern $text -> source from target to uncertainty pessimism skew]} {
+                fail "report_clock_skew -$check has no readable entry for $clock"
+            }
+            set local($clock,$check) [list [expr {$skew - $uncertainty}] $from $source $to [expr {-$target}]]
+        }
+    }
+
+    set report [open $handoff w]
+    puts $report "Clock trees of machakos_div, $corner corner"
+    puts $report ""
+    puts $report "database      $database"
+    puts $report "sign-off run  [setting CLOCK_RUN build/signoff/machakos_div]"
+    puts $report ""
+    puts $report "Arrivals are the latest rising clock edge at each pin, with the SDC's derates and the flow's"
+    puts $report "extraction (ns). Global skew is the spread over every register clock pin of a tree. Local skew"
+    puts $report "is the worst pair of timed registers in the timer's skew report, launch latency less capture"
+    puts $report "latency with the reconvergence credit and without the uncertainty."
+    puts $report ""
+    puts $report "1 Skew"
+    puts $report ""
+    puts $report "Table 1 gives the skew of each tree."
+    puts $report ""
+    puts $report [format "%-10s %6s %7s %7s %7s %7s %9s %9s" tree pins min max mean global "local su" "local ho"]
+    foreach clock $clocks {
+        lassign [stats $sinks($clock)] count low high mean spread
+        puts $report [format "%-10s %6d %7.3f %7.3f %7.3f %7.3f %9.3f %9.3f" $clock $count $low $high $mean $spread \
+                          [lindex $local($clock,setup) 0] [lindex $local($clock,hold) 0]]
+    }
+    puts $report ""
+    puts $report "Table 2 gives the register pair behind each local skew."
+    puts $report ""
+    puts $report [format "%-10s %-6s %8s  %s" tree check latency "launch clock pin / capture clock pin"]
+    foreach clock $clocks {
+        foreach check {setup hold} {
+            lassign $local($clock,$check) skew from source to target
+            puts $report [format "%-10s %-6s %8.3f  %s" $clock $check $source $from]
+            puts $report [format "%-10s %-6s %8.3f  %s" "" "" $target $to]
+        }
+    }
+    puts $report ""
+    puts $report "2 Insertion delay at the port registers"
+    puts $report ""
+    puts $report "Table 3 gives the clock arrival at the registers behind each group of ports, and the distance"
+    puts $report "of the farthest one from the mean of all sinks of its clock."
+    puts $report ""
+    puts $report [format "%-10s %-9s %6s %7s %7s %7s %9s" ports clock pins min max mean "from mean"]
+    foreach pattern $port_groups {
+        set pins [register_clocks $by_port($pattern)]
+        if {![llength $pins]} {
+            fail "no port register found behind the ports $pattern"
+        }
+        set clock [clock_of [lindex $pins 0]]
+        puts $report [format "%-10s %-9s %6d %7.3f %7.3f %7.3f %9.3f" $pattern $clock \
+                          {*}[lreplace [stats $pins $clock_mean($clock)] 4 4]]
+    }
+    puts $report ""
+    puts $report "3 Insertion delay at the SRAM clock pins"
+    puts $report ""
+    puts $report "Table 4 gives the clock arrival at the clock pin of each SRAM and its lead on the mean of all"
+    puts $report "core_clk sinks."
+    puts $report ""
+    puts $report [format "%-46s %8s %8s" SRAM arrival lead]
+    foreach pin $sram_pins {
+        puts $report [format "%-46s %8.3f %8.3f" [get_full_name [get_cells -of_objects $pin]] [arrival $pin] \
+                          [expr {$clock_mean(core_clk) - [arrival $pin]}]]
+    }
+    close $report
 }
 
 # The SRAM window comes from the read path at the slow corner, where it is

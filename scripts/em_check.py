@@ -5,6 +5,7 @@
 # ============================================================================
 #
 # openroad -python -exit scripts/em_check.py [SIGNOFF_RUN] [--odb DATABASE] [--lef TECH_LEF]
+#     [--em-report FILE] [--ir-report FILE]
 
 import argparse
 import csv
@@ -17,6 +18,9 @@ from collections import defaultdict
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from report_file import ReportFile  # noqa: E402
+
 RAILS = ("VDD", "VSS")
 PEAK_SCALE = 1.25
 EM_SHARE = 0.60
@@ -25,6 +29,8 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BUCKET_UM = 20.0
 EDGE_UM = 1e-4
+PIN_LAYER = "TopMetal2"
+SUM_TOLERANCE = 0.01
 
 
 def fail(message):
@@ -206,6 +212,9 @@ def ir_drops(report_path):
     if not check or check.get("status") not in ("pass", "fail"):
         fail(f"the signoff ir check did not run in {report_path} ({check.get('status') if check else 'absent'})")
     drops = {}
+    power = report.get("figures", {}).get("power_mw")
+    if power is None:
+        fail(f"{report_path} has no power_mw figure")
     for item in check.get("items", []):
         if item["name"].startswith("drop/"):
             match = DROP_TEXT.match(item["text"])
@@ -213,7 +222,38 @@ def ir_drops(report_path):
                 fail(f"unreadable ir item {item['name']}: {item['text']}")
             share, _, millivolts, instance, x, y = match.groups()
             drops[item["name"][5:]] = (float(share), float(millivolts), instance, float(x), float(y))
-    return drops
+    return drops, float(power)
+
+
+# ----------------------------------------------------------------------------
+# Supply pin currents
+# ----------------------------------------------------------------------------
+
+# A pin's current is the sum over the solver's elements that leave it: one
+# node on the pin layer inside the pin's box and the other node elsewhere.
+def pin_currents(block, rail, segments, vias):
+    scale = 1.0 / block.getDbUnitsPerMicron()
+    boxes = []
+    for bterm in block.findNet(rail).getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                if box.getTechLayer().getName() == PIN_LAYER:
+                    boxes.append((box.xMin() * scale, box.yMin() * scale, box.xMax() * scale, box.yMax() * scale))
+    if not boxes:
+        fail(f"{rail} has no {PIN_LAYER} pin in the database")
+    boxes.sort()
+
+    def inside(layer, point, box):
+        return layer == PIN_LAYER and box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+    elements = [(layer, start, layer, end, amperes) for layer, start, end, amperes in segments]
+    elements += [(first, start, second, end, amperes) for first, second, start, end, amperes in vias]
+    currents = []
+    for box in boxes:
+        total = sum(amperes for first, start, second, end, amperes in elements
+                    if inside(first, start, box) != inside(second, end, box))
+        currents.append((box, total))
+    return currents
 
 
 # ----------------------------------------------------------------------------
@@ -277,13 +317,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", nargs="?", default="build/signoff/machakos_div")
     parser.add_argument("--odb")
+    parser.add_argument("--em-report")
+    parser.add_argument("--ir-report")
     parser.add_argument("--lef", default=os.environ.get(
         "TECH_LEF", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef/sg13g2_tech.lef")))
     options = parser.parse_args()
 
     # Inputs, the cheap ones first
     limits = lef_limits(options.lef)
-    drops = ir_drops(os.path.join(options.run, "report.json"))
+    drops, power_mw = ir_drops(os.path.join(options.run, "report.json"))
     currents = {rail: read_currents(os.path.join(options.run, "ir", f"{rail}.current.csv")) for rail in RAILS}
     database = options.odb or os.path.join(options.run, "layout", "final.odb")
     if not os.path.isfile(database):
@@ -322,6 +364,7 @@ def main():
 
     # Worst segment and via of each rail, then the static drop
     problems = []
+    worst_items = []
     for rail in RAILS:
         worst, _, rail_problems, notes = results[rail]
         problems += rail_problems
@@ -336,6 +379,7 @@ def main():
             ratio, value, allowed, start, end, amperes, size = worst[layer]
             place = f"({start[0]:.2f} {start[1]:.2f})" + (f" to ({end[0]:.2f} {end[1]:.2f})" if kind == "segment" else "")
             spread = f"{size:.2f} um" if kind == "segment" else f"{size} cuts"
+            worst_items.append((rail, kind, layer, place, spread, worst[layer]))
             print(f"{rail} worst {kind:<7} {layer} {place}, {PEAK_SCALE * amperes * 1e3:.3f} mA over {spread}, "
                   f"{value:.4f} of {allowed:.3f} {'mA/um' if kind == 'segment' else 'mA/cut'}, ratio {ratio:.3f}")
         if rail not in drops:
@@ -349,7 +393,96 @@ def main():
 
     if problems:
         fail("; ".join(problems[:8]))
+    if options.em_report:
+        em_report(options, database, layers, cut_layer_of, limits, results, worst_items)
+    if options.ir_report:
+        ir_report(options, database, block, currents, drops, power_mw)
     print(f"EM_CHECK PASS every supply segment and via under {EM_SHARE:.0%} of the LEF limit at {PEAK_SCALE:g} x peak")
+
+
+# ----------------------------------------------------------------------------
+# Hand-off reports
+# ----------------------------------------------------------------------------
+
+def em_report(options, database, layers, cut_layer_of, limits, results, worst_items):
+    report = ReportFile(options.em_report, f"Supply EM of machakos_div at {PEAK_SCALE:g} x peak current",
+                        database, options.run)
+    report.add("The currents are those of the sign-off ir check at peak power (ir/VDD.current.csv and")
+    report.add(f"ir/VSS.current.csv), scaled by {PEAK_SCALE:g}. The allowance is {EM_SHARE:.0%} of the DC limit "
+               "of the technology LEF")
+    report.add(f"({options.lef}), per um of drawn width on wires and per cut on vias. A via's")
+    report.add("current is that of its whole array shared over its cuts. Segments inside cell and macro pins are")
+    report.add("left to the library's and the macro's own rules.")
+    for number, rail in enumerate(RAILS, start=1):
+        worst, counts = results[rail][:2]
+        report.add("")
+        report.add(f"{number} {rail}")
+        report.add("")
+        report.add(f"Table {number} gives the worst item of each layer of {rail}.")
+        report.add("")
+        report.add(f"{'layer':<10} {'unit':<7} {'LEF limit':>9} {'allowed':>8} {'items':>7} {'worst':>8} "
+                   f"{'current (mA)':>12} {'ratio':>6}")
+        for layer in layers:
+            if layer not in worst:
+                continue
+            ratio, value, allowed, _, _, amperes, _ = worst[layer]
+            unit = "mA/cut" if layer in cut_layer_of.values() else "mA/um"
+            report.add(f"{layer:<10} {unit:<7} {limits[layer]:9.3f} {allowed:8.3f} {counts[layer]:7d} {value:8.4f} "
+                       f"{PEAK_SCALE * amperes * 1e3:12.3f} {ratio:6.3f}")
+    report.add("")
+    report.add(f"{len(RAILS) + 1} Worst segment and via")
+    report.add("")
+    report.add(f"Table {len(RAILS) + 1} gives the worst segment and the worst via array of each rail, locations in "
+               "um.")
+    report.add("")
+    report.add(f"{'rail':<5} {'item':<8} {'layer':<10} {'current (mA)':>12} {'size':>10} {'ratio':>6}  location")
+    for rail, kind, layer, place, spread, entry in worst_items:
+        report.add(f"{rail:<5} {kind:<8} {layer:<10} {PEAK_SCALE * entry[5] * 1e3:12.3f} {spread:>10} "
+                   f"{entry[0]:6.3f}  {place}")
+    report.write()
+
+
+def ir_report(options, database, block, currents, drops, power_mw):
+    report = ReportFile(options.ir_report, f"Static IR drop of machakos_div at peak and {PEAK_SCALE:g} x peak",
+                        database, options.run)
+    report.add("The sign-off ir check solves each rail as a resistor network fed at its five TopMetal2 pins, which")
+    report.add("it holds at the ideal supply, and loaded with the instance currents of the peak power window. The")
+    report.add(f"network is linear, so every current and every drop at {PEAK_SCALE:g} times the load is "
+               f"{PEAK_SCALE:g} times its figure")
+    report.add("at peak. The drops at peak are the drop/VDD and drop/VSS items of report.json, and the pin")
+    report.add("currents are summed from ir/VDD.current.csv and ir/VSS.current.csv over the elements that leave")
+    report.add(f"each pin. The limit is {IR_LIMIT_PCT:g}% of the supply at {PEAK_SCALE:g} x peak.")
+    report.add("")
+    report.add("1 Drop")
+    report.add("")
+    report.add("Table 1 gives the worst static drop of each rail, location in um.")
+    report.add("")
+    report.add(f"{'rail':<5} {'peak (mV)':>9} {'peak (%)':>8} {'1.25x (mV)':>10} {'1.25x (%)':>9} {'limit (%)':>9}  "
+               "worst instance and location")
+    for rail in RAILS:
+        share, millivolts, instance, x, y = drops[rail]
+        report.add(f"{rail:<5} {millivolts:9.3f} {share:8.3f} {PEAK_SCALE * millivolts:10.3f} {PEAK_SCALE * share:9.3f} "
+                   f"{IR_LIMIT_PCT:9.1f}  {instance} ({x:g} {y:g})")
+    volts = drops[RAILS[0]][1] / drops[RAILS[0]][0] / 10
+    supply_ma = power_mw / volts
+    report.add("")
+    report.add("2 Supply pins")
+    report.add("")
+    report.add(f"Table 2 gives the current of each supply pin, at x in um from the west die edge. The sign-off's "
+               f"peak power of {power_mw:.2f} mW")
+    report.add(f"at {volts:.2f} V gives {supply_ma:.3f} mA per rail, which each rail's pins must add up to within "
+               f"{SUM_TOLERANCE:.0%}.")
+    report.add("")
+    report.add(f"{'rail':<5} {'pin x (um)':>10} {'peak (mA)':>10} {'1.25x (mA)':>11}")
+    for rail in RAILS:
+        pins = pin_currents(block, rail, *currents[rail])
+        for box, amperes in pins:
+            report.add(f"{rail:<5} {(box[0] + box[2]) / 2:10.1f} {amperes * 1e3:10.3f} {PEAK_SCALE * amperes * 1e3:11.3f}")
+        total = sum(amperes for _, amperes in pins) * 1e3
+        report.add(f"{rail:<5} {'sum':>10} {total:10.3f} {PEAK_SCALE * total:11.3f}")
+        if abs(total - supply_ma) > SUM_TOLERANCE * supply_ma:
+            fail(f"the {rail} pin currents add up to {total:.3f} mA, not the {supply_ma:.3f} mA of the peak power")
+    report.write()
 
 
 if __name__ == "__main__":

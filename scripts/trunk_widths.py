@@ -4,12 +4,16 @@
 # Clock trunk wire widths of the routed database
 # ============================================================================
 #
-# openroad -python -exit scripts/trunk_widths.py [DATABASE [CLOCK_PORT ...]]
+# openroad -python -exit scripts/trunk_widths.py [DATABASE [CLOCK_PORT ...]] [--report FILE] [--run SIGNOFF_RUN]
 
+import argparse
 import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from report_file import ReportFile  # noqa: E402
 
 DEFAULT_DATABASE = "build/flow/final/machakos_div.odb"
 CLOCK_PORTS = ("core_clk", "reg_clk")
@@ -78,8 +82,14 @@ def on_pin(net, point, margin):
 
 
 def main():
-    path = sys.argv[1] if len(sys.argv) > 1 else DEFAULT_DATABASE
-    ports = sys.argv[2:] or CLOCK_PORTS
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database", nargs="?", default=DEFAULT_DATABASE)
+    parser.add_argument("ports", nargs="*")
+    parser.add_argument("--report")
+    parser.add_argument("--run", default="build/signoff/machakos_div")
+    options = parser.parse_args()
+    path = options.database
+    ports = options.ports or CLOCK_PORTS
     if not os.path.isfile(path):
         fail(f"{path} not found")
     db = odb.dbDatabase.create()
@@ -91,7 +101,16 @@ def main():
 
     # Every segment of every trunk net against its layer's default width
     problems = []
-    print(f"{'net':<28} {'layer':<10} {'from':>19} {'to':>19} {'length':>7} {'width':>6} {'default':>7}  result")
+    report = ReportFile(options.report, "Clock trunk widths of machakos_div", path, options.run)
+    report.add(f"Every wire segment of the nets from {' and '.join(ports)} to the first buffer level, read from the "
+               "routed")
+    report.add(f"database, is listed with its width and its layer's default width, ends in um. Each must be at "
+               f"least {FACTOR:g}")
+    report.add(f"times the default, except a pin taper of at most {PIN_TAPER_UM:g} um that ends on a cell pin.")
+    report.add("")
+    columns = f"{'net':<28} {'layer':<10} {'from':>19} {'to':>19} {'length':>7} {'width':>6} {'default':>7}  result"
+    report.add(columns)
+    print(columns)
     for port in ports:
         for net in trunk_nets(block, port):
             if net.getWire() is None:
@@ -111,13 +130,16 @@ def main():
                     if not taper:
                         problems.append(f"{net.getName()} {layer.getName()} at {width / dbu:.2f} um")
                 ends = [f"({x / dbu:.2f} {y / dbu:.2f})" for x, y in (start, end)]
-                print(f"{net.getName():<28} {layer.getName():<10} {ends[0]:>19} {ends[1]:>19} {length / dbu:7.2f} "
-                      f"{width / dbu:6.2f} {default / dbu:7.2f}  {result}")
+                line = (f"{net.getName():<28} {layer.getName():<10} {ends[0]:>19} {ends[1]:>19} {length / dbu:7.2f} "
+                        f"{width / dbu:6.2f} {default / dbu:7.2f}  {result}")
+                print(line)
+                report.add(line)
 
     for problem in problems[:20]:
         print(f"  {problem}")
     if problems:
         fail(f"{len(problems)} trunk segment(s) or net(s) below {FACTOR:g} x default width or unrouted")
+    report.write()
     print(f"TRUNK_WIDTHS PASS every trunk segment at least {FACTOR:g} x default width")
 
 
