@@ -330,7 +330,8 @@ if {$handoff ne ""} {
     puts $report "3 Insertion delay at the SRAM clock pins"
     puts $report ""
     puts $report "Table 4 gives the clock arrival at the clock pin of each SRAM and its lead on the mean of all"
-    puts $report "core_clk sinks."
+    puts $report "core_clk sinks. The lead on the SRAM's own registers, which the trees balance to 0.3 to 0.5 ns,"
+    puts $report "is judged by make clock-report."
     puts $report ""
     puts $report [format "%-46s %8s %8s" SRAM arrival lead]
     foreach pin $sram_pins {
