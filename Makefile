@@ -88,6 +88,39 @@ rail-vias-selftest: $(FLOW_BUILD)/2_4_scan.odb
 	    > $(BUILD)/rails_bad/logs/2_5_pdn.log 2>&1
 	grep "Metal1 rails without a via stack" $(BUILD)/rails_bad/logs/2_5_pdn.log
 
+# The hand-off check must fail on an abstract with two pins swapped and on a
+# slow-corner SPEF cut short
+.PHONY: handoff-selftest
+handoff-selftest: handoff
+	rm -rf $(BUILD)/handoff_bad
+	for case in swapped truncated; do \
+	    mkdir -p $(BUILD)/handoff_bad/$$case && \
+	    ln -s $(abspath $(HANDOFF_DIR))/* $(BUILD)/handoff_bad/$$case/ || exit 1; \
+	done
+	rm $(BUILD)/handoff_bad/swapped/$(DESIGN).lef
+	sed -e 's/axi_wdata\[3\]/SWAP/g' -e 's/axi_wdata\[4\]/axi_wdata[3]/g' -e 's/SWAP/axi_wdata[4]/g' \
+	    $(HANDOFF_DIR)/$(DESIGN).lef > $(BUILD)/handoff_bad/swapped/$(DESIGN).lef
+	rm $(BUILD)/handoff_bad/truncated/$(DESIGN)_slow.spef
+	head -c 30000000 $(HANDOFF_DIR)/$(DESIGN)_slow.spef > $(BUILD)/handoff_bad/truncated/$(DESIGN)_slow.spef
+	! $(FLOW_ENV) $(FLOW_PYTHON) scripts/check_handoff.py $(BUILD)/handoff_bad/swapped \
+	    --work $(BUILD)/handoff_bad/swapped_check > $(BUILD)/handoff_bad/swapped.log
+	grep -q "^FAIL  lef pin order" $(BUILD)/handoff_bad/swapped.log
+	! $(FLOW_ENV) $(FLOW_PYTHON) scripts/check_handoff.py $(BUILD)/handoff_bad/truncated \
+	    --work $(BUILD)/handoff_bad/truncated_check > $(BUILD)/handoff_bad/truncated.log
+	grep -q "^FAIL  spef slow" $(BUILD)/handoff_bad/truncated.log
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract and the timing models of the last make handoff go to
+# handoff/, where the sign-off's rebuilt item holds them to each rebuild
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
+.PHONY: handoff-views-commit
+handoff-views-commit: handoff
+	mkdir -p handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff/
+
 # ----------------------------------------------------------------------------
 # Antenna probes on the final GDS
 # ----------------------------------------------------------------------------

@@ -240,6 +240,9 @@ MACRO_GDS     ?= $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
 KLAYOUT       ?= klayout
 FINAL_VARS    := FILL_CELLS RCX_RULES LAYER_MAP CELL_GDS MACRO_GDS
 
+# Hand-off views: the port budget helper that both SDC files source
+SDC_HELPER    ?= /opt/signoff/sdc.tcl
+
 # Floorplan check at placement (%)
 UTIL_MIN      ?= 40
 UTIL_MAX      ?= 60
@@ -301,7 +304,8 @@ $(eval $(call flow_stamp,5_2_droute,$(FLOW_STAMPS)/5_1_groute.hash flow/droute.t
 $(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl flow/eco_round.tcl flow/shift_hold.tcl \
     flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES))
 $(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_3_eco.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS)))
-$(eval $(call flow_stamp,7_handoff,$(FLOW_STAMPS)/6_final.hash flow/handoff.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) constraints/shift.sdc,$(FINAL_VARS)))
+$(eval $(call flow_stamp,7_handoff,$(FLOW_STAMPS)/6_final.hash flow/handoff.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) \
+    $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER),$(FINAL_VARS) $(CORNER_VARS) RC_CORNER_SCALES))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -364,13 +368,19 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/6_final.hash $(FLOW_BUILD)/5_3_eco.od
 	$(call flow_run,6_stream,$(KLAYOUT) -zz -r flow/stream.py)
 
 HANDOFF_DIR ?= build/handoff
+HANDOFF_VIEW = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) $(OPENROAD) flow/handoff.tcl
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/7_handoff.hash $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(HANDOFF_DIR)
-	$(call flow_run,7_abstract,env HANDOFF_VIEW=abstract HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/handoff.tcl)
-	$(call flow_run,7_liberty_slow,env HANDOFF_VIEW=slow HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/handoff.tcl)
-	$(call flow_run,7_liberty_fast,env HANDOFF_VIEW=fast HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/handoff.tcl)
-	cp $(FINAL_DIR)/$(DESIGN).v $(FUNC_SDC) constraints/shift.sdc $(HANDOFF_DIR)/
+	$(call flow_run,7_abstract,$(call HANDOFF_VIEW,abstract))
+	$(call flow_run,7_parasitics,$(call HANDOFF_VIEW,parasitics))
+	$(call flow_run,7_func_slow,$(call HANDOFF_VIEW,constraints,func,slow))
+	$(call flow_run,7_func_fast,$(call HANDOFF_VIEW,constraints,func,fast))
+	$(call flow_run,7_shift_slow,$(call HANDOFF_VIEW,constraints,shift,slow))
+	$(call flow_run,7_shift_fast,$(call HANDOFF_VIEW,constraints,shift,fast))
+	$(call flow_run,7_model_slow,$(call HANDOFF_VIEW,model,,slow))
+	$(call flow_run,7_model_fast,$(call HANDOFF_VIEW,model,,fast))
+	cp $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_DIR)/
 	cp $(FINAL_DIR)/$(DESIGN).gds $@
 
 # ----------------------------------------------------------------------------
@@ -389,7 +399,10 @@ groute: $(FLOW_BUILD)/5_1_groute.odb
 route: $(FLOW_BUILD)/5_2_droute.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FINAL_DIR)/$(DESIGN).gds
+
 handoff: $(HANDOFF_DIR)/$(DESIGN).gds
+	@echo "flow: check_handoff.py $(HANDOFF_DIR)"
+	@$(FLOW_ENV) $(FLOW_PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --work $(FLOW_BUILD)/handoff/check
 
 FLOW_CHECK_DB ?= $(FLOW_BUILD)/3_4_place.odb
 

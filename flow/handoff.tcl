@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.tcl
-# Abstract, parasitics and timing views for chip integration
+# Abstract, parasitics, constraints and timing views for integration
 # ============================================================================
 
 source flow/common.tcl
@@ -9,62 +9,293 @@ source flow/timing.tcl
 set view    $::env(HANDOFF_VIEW)
 set handoff $::env(HANDOFF_DIR)
 set design  $::env(DESIGN)
-set spef    $handoff/$design.spef
+set final   $build/final/$design.odb
+set work    $build/handoff
+file mkdir $work
 
-# ----------------------------------------------------------------------------
-# Abstract and parasitics
-# ----------------------------------------------------------------------------
+proc read_corner {corner} {
+    read_layouts
+    switch $corner {
+        slow {
+            read_liberty $::env(SLOW_LIB)
+            foreach lib $::env(MACRO_SLOW_LIBS) {
+                read_liberty $lib
+            }
+        }
+        fast {
+            read_liberty $::env(FAST_LIB)
+            foreach lib $::env(MACRO_FAST_LIBS) {
+                read_liberty $lib
+            }
+        }
+        default {
+            error "unknown corner $corner"
+        }
+    }
+    read_db $::final
+    read_spef $::handoff/${::design}_$corner.spef
+}
 
-if {$view eq "abstract"} {
-    read_kit
-    read_db $build/final/$design.odb
-    write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    exit
+# A generated view starts with a comment line naming its origin
+proc write_generated {path comment body} {
+    set stream [open $path w]
+    puts $stream $comment
+    puts -nonewline $stream $body
+    close $stream
+}
+
+proc read_text {path} {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    return $text
+}
+
+if {$view ni {abstract parasitics constraints model}} {
+    error "unknown view $view"
 }
 
 # ----------------------------------------------------------------------------
-# Timing view of one corner
+# Abstract
+# ----------------------------------------------------------------------------
+
+# write_abstract_lef covers every layer in use with the block's bounding box,
+# pins included, and a router then finds no access to them (DRT-0073). The
+# obstruction of each pin layer is written again with an opening of one
+# pitch round every pin.
+if {$view eq "abstract"} {
+    read_kit
+    read_db $final
+    write_abstract_lef -bloat_occupied_layers $work/$design.lef
+    set lef [read_text $work/$design.lef]
+
+    # Pin openings by layer
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set bound [$block getBBox]
+    set openings [dict create]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                set layer [$shape getTechLayer]
+                set pitch [$layer getPitch]
+                dict lappend openings [$layer getName] [list \
+                    [expr {max([$bound xMin], [$shape xMin] - $pitch)}] \
+                    [expr {max([$bound yMin], [$shape yMin] - $pitch)}] \
+                    [expr {min([$bound xMax], [$shape xMax] + $pitch)}] \
+                    [expr {min([$bound yMax], [$shape yMax] + $pitch)}]]
+            }
+        }
+    }
+
+    # Bounding box less the openings, in vertical slabs
+    if {![regexp -indices {  OBS\n.*?  END\n} $lef section]} {
+        error "no obstruction found in $work/$design.lef"
+    }
+    set layers [regexp -all -inline {LAYER (\S+) ;} [string range $lef {*}$section]]
+    set obstruction "  OBS\n"
+    foreach {match name} $layers {
+        append obstruction "    LAYER $name ;\n"
+        set holes [expr {[dict exists $openings $name] ? [dict get $openings $name] : {}}]
+        set edges [list [$bound xMin] [$bound xMax]]
+        foreach opening $holes {
+            lappend edges [lindex $opening 0] [lindex $opening 2]
+        }
+        set edges [lsort -integer -unique $edges]
+        foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+            set covered {}
+            foreach opening $holes {
+                lassign $opening x0 y0 x1 y1
+                if {$x0 <= $left && $x1 >= $right} {
+                    lappend covered [list $y0 $y1]
+                }
+            }
+            set bottom [$bound yMin]
+            foreach span [concat [lsort -integer -index 0 $covered] [list [list [$bound yMax] [$bound yMax]]]] {
+                lassign $span y0 y1
+                if {$y0 > $bottom} {
+                    append obstruction [format "     RECT  %s %s %s %s ;\n" \
+                        {*}[lmap value [list $left $bottom $right $y0] {expr {$value / double($dbu)}}]]
+                }
+                set bottom [expr {max($bottom, $y1)}]
+            }
+        }
+    }
+    append obstruction "  END\n"
+    set lef [string replace $lef {*}$section $obstruction]
+    write_generated $handoff/$design.lef "# Generated by make handoff from the final routed database" $lef
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Extracted as the sign-off extracts, then scaled by corner as its timing
+# reads it: capacitance times 1.12 for max RC at the slow corner and 0.88 for
+# min RC at the fast corner
+if {$view eq "parasitics"} {
+    set ::env(EXTRACT_ODB)  $final
+    set ::env(EXTRACT_SPEF) $work/$design.spef
+    if {[catch {exec openroad -threads 1 -no_init -exit flow/extract.tcl >& $work/extract.log} message]} {
+        error "extraction of $final failed, see $work/extract.log: $message"
+    }
+    set raw [read_text $work/$design.spef]
+    foreach {corner scale} $::env(RC_CORNER_SCALES) {
+        if {![regexp -indices -line {^\*C_UNIT\s+(\S+)\s+PF$} $raw line unit]} {
+            error "$work/$design.spef has no *C_UNIT line in PF"
+        }
+        set value [expr {[string range $raw {*}$unit] * $scale}]
+        set stream [open $handoff/${design}_$corner.spef w]
+        puts -nonewline $stream [string replace $raw {*}$line "*C_UNIT $value PF"]
+        close $stream
+        puts "$corner: *C_UNIT $value PF"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode at one corner
+# ----------------------------------------------------------------------------
+
+# The mode's SDC is read as the sign-off reads it, on the extracted corner
+# with the tree built, so that each port budget takes the same reference pin.
+# That pin's clock arrival is then added into every budget, because a reader
+# of the hand-off has neither the reference pin helper nor, with a timing
+# model, the pin itself. An input budget gains the arrival, an output budget
+# loses it, late arrival for -max and early for -min.
+if {$view eq "constraints"} {
+    set mode   $::env(HANDOFF_MODE)
+    set corner $::env(HANDOFF_CORNER)
+    set sdc    [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
+    read_corner $corner
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    write_sdc -no_timestamp -digits 6 $work/${mode}_$corner.sdc
+
+    # Budgets counted from the reference pins
+    set pattern {^(set_(input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) (.*)-reference_pin \[get_pins \{(.+?)\}\] (\[get_ports .*)$}
+    set body ""
+    set resolved 0
+    set references [dict create]
+    foreach line [split [read_text $work/${mode}_$corner.sdc] \n] {
+        if {[string match "*-reference_pin*" $line]} {
+            if {![regexp $pattern $line -> command direction delay clock side options name ports]} {
+                error "cannot resolve the reference pin of: $line"
+            }
+            set pin [get_pins $name]
+            set clocks [lmap object [get_property $pin clocks] {get_name $object}]
+            if {$clocks ne [list $clock]} {
+                error "reference pin $name is reached by {$clocks}, not by $clock alone"
+            }
+            set arrival [get_property $pin arrival_${side}_rise]
+            dict set references $clock $side $arrival
+            dict set references $clock pin $name
+            set sign [expr {$direction eq "input" ? 1 : -1}]
+            set delay [format %.6f [expr {$delay + $sign * $arrival}]]
+            set line "$command $delay -clock \[get_clocks {$clock}\] -$side $options$ports"
+            incr resolved
+        }
+        append body $line \n
+    }
+    if {!$resolved} {
+        error "no port budget of $sdc counts from a reference pin"
+    }
+
+    set comment "# Generated by make handoff from [file tail $sdc] at the $corner corner\n#"
+    append comment "\n# Port budgets include the clock arrival at these registers (ns):"
+    dict for {clock values} $references {
+        append comment [format "\n#   %-8s %-48s late %9.6f  early %9.6f" $clock [dict get $values pin] \
+            [dict get $values max] [dict get $values min]]
+    }
+    write_generated $handoff/${design}_${mode}_$corner.sdc $comment $body
+    puts "$resolved port budgets resolved"
+}
+
+# ----------------------------------------------------------------------------
+# Timing model of func at one corner
 # ----------------------------------------------------------------------------
 
 # One corner a session: with both loaded, the fast view would get the slow
-# clock-to-output and hide hold misses at the chip level
-read_layouts
-switch $view {
-    slow {
-        read_liberty $::env(SLOW_LIB)
-        foreach lib $::env(MACRO_SLOW_LIBS) {
-            read_liberty $lib
+# clock-to-output and hide hold misses at the chip level. The port drivers
+# are left out, because write_timing_model would count the clock port's
+# driving cell into every arc.
+#
+# write_timing_model ignores timing derates (its arcs come out the same with
+# and without them), so OCV is put back by hand. A clock-to-output arc is
+# derated as a whole by the reader's own OCV, as every cell and net on it
+# would be. A setup or hold constraint is not, so each takes the slack that
+# OCV costs its input, which is the same amount on the constraint because
+# period, uncertainty and budget cancel.
+if {$view eq "model"} {
+    set corner $::env(HANDOFF_CORNER)
+    read_corner $corner
+    set lines {}
+    foreach line [split [read_text $handoff/${design}_func_$corner.sdc] \n] {
+        if {![string match set_driving_cell* $line]} {
+            lappend lines $line
         }
     }
-    fast {
-        read_liberty $::env(FAST_LIB)
-        foreach lib $::env(MACRO_FAST_LIBS) {
-            read_liberty $lib
+    set stream [open $work/model_$corner.sdc w]
+    puts $stream [join $lines \n]
+    close $stream
+    read_constraints $work/model_$corner.sdc
+
+    # OCV cost of each input, by check and edge
+    set properties {setup,rise slack_max_rise setup,fall slack_max_fall hold,rise slack_min_rise hold,fall slack_min_fall}
+    set inputs {}
+    foreach port [get_ports -filter "direction == input" *] {
+        if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+            lappend inputs $port
         }
     }
-    default {
-        error "unknown view $view"
+    set derated [dict create]
+    foreach port $inputs {
+        dict for {key property} $properties {
+            dict set derated [get_full_name $port],$key [get_property $port $property]
+        }
     }
-}
-read_db $build/final/$design.odb
-
-# The model takes the functional constraints without the port drivers,
-# because write_timing_model would count the clock port's driving cell into
-# every arc
-set sdc $build/handoff_func.sdc
-set input  [open $::env(FUNC_SDC)]
-set output [open $sdc w]
-foreach line [split [read $input] \n] {
-    if {![string match set_driving_cell* $line]} {
-        puts $output $line
+    set_timing_derate -early 1.0
+    set_timing_derate -late  1.0
+    set cost [dict create]
+    foreach port $inputs {
+        dict for {key property} $properties {
+            set ocv [dict get $derated [get_full_name $port],$key]
+            set nominal [get_property $port $property]
+            if {[string is double -strict $ocv] && [string is double -strict $nominal] &&
+                abs($ocv) < 1e9 && abs($nominal) < 1e9} {
+                dict set cost [get_full_name $port],$key [expr {$nominal - $ocv}]
+            }
+        }
     }
-}
-close $input
-close $output
+    write_timing_model -library_name ${design}_$corner -cell_name $design $work/${design}_$corner.lib
 
-set ::clock_tree_built 1
-read_constraints $sdc
-read_spef $spef
-write_timing_model -library_name ${design}_$view -cell_name $design $handoff/${design}_$view.lib
+    # Constraints with the OCV cost added
+    set lines {}
+    set pin ""
+    set check ""
+    set edge ""
+    set patched 0
+    foreach line [split [read_text $work/${design}_$corner.lib] \n] {
+        if {[regexp {^    pin\("(.+)"\) \{$} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> type]} {
+            set check $type
+        } elseif {[regexp {timing_type : } $line]} {
+            set check ""
+        } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> type]} {
+            set edge $type
+        } elseif {$check ne "" && [regexp {^(\s+values\(")(\S+)("\);)$} $line -> head value tail]} {
+            if {![dict exists $cost $pin,$check,$edge]} {
+                error "$pin has a $check constraint but no $check slack on its $edge edge"
+            }
+            set line $head[format %.5f [expr {$value + [dict get $cost $pin,$check,$edge]}]]$tail
+            incr patched
+        }
+        lappend lines $line
+    }
+    set model [join $lines \n]
+    if {!$patched} {
+        error "no setup or hold constraint found in $work/${design}_$corner.lib"
+    }
+    puts "$patched constraints given their OCV cost"
+    write_generated $handoff/${design}_$corner.lib "/* Generated by make handoff from the final routed database */" $model
+}
