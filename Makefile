@@ -89,7 +89,7 @@ rail-vias-selftest: $(FLOW_BUILD)/2_4_scan.odb
 	grep "Metal1 rails without a via stack" $(BUILD)/rails_bad/logs/2_5_pdn.log
 
 # The hand-off check must fail on an abstract with two pins swapped and on a
-# slow-corner SPEF cut short
+# slow-corner SPEF cut short after 30,000 nets
 .PHONY: handoff-selftest
 handoff-selftest: handoff
 	rm -rf $(BUILD)/handoff_bad
@@ -101,7 +101,8 @@ handoff-selftest: handoff
 	sed -e 's/axi_wdata\[3\]/SWAP/g' -e 's/axi_wdata\[4\]/axi_wdata[3]/g' -e 's/SWAP/axi_wdata[4]/g' \
 	    $(HANDOFF_DIR)/$(DESIGN).lef > $(BUILD)/handoff_bad/swapped/$(DESIGN).lef
 	rm $(BUILD)/handoff_bad/truncated/$(DESIGN)_slow.spef
-	head -c 30000000 $(HANDOFF_DIR)/$(DESIGN)_slow.spef > $(BUILD)/handoff_bad/truncated/$(DESIGN)_slow.spef
+	awk '/^\*D_NET/ && ++nets > 30000 { exit } 1' $(HANDOFF_DIR)/$(DESIGN)_slow.spef \
+	    > $(BUILD)/handoff_bad/truncated/$(DESIGN)_slow.spef
 	! $(FLOW_ENV) $(FLOW_PYTHON) scripts/check_handoff.py $(BUILD)/handoff_bad/swapped \
 	    --work $(BUILD)/handoff_bad/swapped_check > $(BUILD)/handoff_bad/swapped.log
 	grep -q "^FAIL  lef pin order" $(BUILD)/handoff_bad/swapped.log

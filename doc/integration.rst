@@ -22,27 +22,49 @@ specification, and its implementation in the Machakos-DIV specification.
 
 ``make handoff`` builds the views of table 2.1 from the final routed database
 into ``build/handoff/``, running the flow up to that database first where it is
-not current. No routed database has been built yet, so the views have not been
-produced.
+not current, and then checks them (``flow/README.rst`` section 13). The views
+of run 018 pass that check.
 
 .. table:: 2.1 Hand-off views
 
-   ============  =======  ============================  =====================================================
-   View          Format   File                          Content
-   ============  =======  ============================  =====================================================
-   Layout        GDS      ``machakos_div.gds``          the routed block, with the layouts of the kit's cells
-                                                        and SRAM macros merged in
-   Abstract      LEF      ``machakos_div.lef``          outline, signal and supply pins, obstructions of the
-                                                        layers in use
-   Timing model  Liberty  ``machakos_div_slow.lib``,    the block's timing in ``func`` at the slow and the
-                          ``machakos_div_fast.lib``     fast corner, one model each, from the final database
-                                                        and its parasitics
-   Netlist       Verilog  ``machakos_div.v``            the final netlist with its scan chains, of kit cells
-                                                        and SRAM macros, without fill cells
-   Parasitics    SPEF     ``machakos_div.spef``         extracted from the final layout with the platform's
-                                                        extraction rules
-   Constraints   SDC      ``func.sdc``, ``shift.sdc``   one file for each mode
-   ============  =======  ============================  =====================================================
+   ============  =======  ====================================  =============================================
+   View          Format   File                                  Content
+   ============  =======  ====================================  =============================================
+   Layout        GDS      ``machakos_div.gds``                  the routed block, with the layouts of the
+                                                                kit's cells and SRAM macros merged in
+   Abstract      LEF      ``machakos_div.lef``                  outline, signal and supply pins, obstructions
+                                                                of the layers in use
+   Timing model  Liberty  ``machakos_div_slow.lib``,            the block's timing in ``func`` at the slow
+                          ``machakos_div_fast.lib``             and the fast corner, one model each
+   Netlist       Verilog  ``machakos_div.v``                    the final netlist with its scan chains, of kit
+                                                                cells and SRAM macros, without fill cells
+   Parasitics    SPEF     ``machakos_div_slow.spef``,           extracted from the final layout, capacitance
+                          ``machakos_div_fast.spef``            scaled by 1.12 (slow) and 0.88 (fast)
+   Constraints   SDC      ``machakos_div_MODE_CORNER.sdc``      ``func`` and ``shift``, each at the slow and
+                                                                the fast corner
+   ============  =======  ====================================  =============================================
+
+The abstract obstructs every layer over the block's bounding box, except for
+an opening of one layer pitch round each pin. It therefore does not change
+with the routing as long as the outline, the pins and the layers in use stay
+the same.
+
+The constraints are those of the block's sign-off with every port budget
+resolved to a number. The sign-off counts each budget from the clock arrival
+at a port register near the mean of its clock, which differs between
+corners, so each corner has its own file. The files name that register and
+its arrival in their header. With the netlist, the SPEF of the same corner
+and the kit's Liberty, they give the sign-off's port slacks, and they need
+no other file.
+
+The timing models carry the block's OCV in their setup and hold constraints.
+Their clock-to-output arcs expect the chip's derates of 5%, as the cells
+inside would get them. Their constraints are scalars taken at an ideal input
+edge. Against the flat netlist with a ``sg13g2_buf_2`` at each input, the
+port slacks of the models of run 018 differ by up to 27 ps at the slow corner
+and 7 ps at the fast corner. The paths from ``core_rst_n`` and ``reg_rst_n``
+are bounded by a maximum delay that ignores the clock latency, which a model
+constraint cannot express, so the flat netlist must be used to time them.
 
 3 Clocks
 ========
