@@ -244,7 +244,7 @@ MACRO_GDS     ?= $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
 KLAYOUT       ?= klayout
 FINAL_VARS    := FILL_CELLS RCX_RULES LAYER_MAP CELL_GDS MACRO_GDS
 
-# Hand-off views: the port budget helper that both SDC files source
+# Hand-off views: the port budget procedures that both SDC files source
 SDC_HELPER    ?= /opt/signoff/sdc.tcl
 
 # Floorplan check at placement (%)
