@@ -95,7 +95,7 @@ rail-vias-selftest: $(FLOW_BUILD)/2_4_scan.odb
 # The hand-off check must fail on an abstract with two pins swapped and on a
 # slow-corner SPEF cut short after 30,000 nets
 .PHONY: handoff-selftest
-handoff-selftest: handoff
+handoff-selftest: handoff-views
 	rm -rf $(BUILD)/handoff_bad
 	for case in swapped truncated; do \
 	    mkdir -p $(BUILD)/handoff_bad/$$case && \
@@ -122,7 +122,7 @@ handoff-selftest: handoff
 # handoff/, where the sign-off's rebuilt item holds them to each rebuild
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
 .PHONY: handoff-views-commit
-handoff-views-commit: handoff
+handoff-views-commit: handoff-views
 	mkdir -p handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff/
 
@@ -259,9 +259,16 @@ scan-shift-selftest:
 HANDOFF_REPORTS ?= $(BUILD)/handoff/reports
 REPORT_KIT       = --slow-libs "$(SLOW_LIB) $(MACRO_SLOW_LIBS)" --fast-libs "$(FAST_LIB) $(MACRO_FAST_LIBS)" \
                    --openroad "$(OPENROAD)"
-.PHONY: handoff-reports handoff-reports-selftest
+.PHONY: handoff handoff-reports handoff-reports-selftest
 
-handoff-reports:
+handoff: handoff-views
+	$(MAKE) handoff-reports
+
+# Without a sign-off run the reports start one of the groups that they read
+$(SIGNOFF_RUN)/report.json:
+	signoff run $(CONFIG) --only timing,power,ir
+
+handoff-reports: $(SIGNOFF_RUN)/report.json
 	mkdir -p $(HANDOFF_REPORTS)
 	$(CHECK_LIMIT) $(OPENROAD) -python scripts/em_check.py $(SIGNOFF_RUN) --odb $(FINAL_ODB) --lef $(TECH_LEF) \
 	    --em-report $(HANDOFF_REPORTS)/em.rpt --ir-report $(HANDOFF_REPORTS)/ir.rpt
@@ -299,11 +306,17 @@ handoff-reports-selftest:
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the level from the RTL to GDS, then runs the sign-off command and
-# the project's own checks; hours on this machine. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv from the run.
+# Rebuilds the level from the RTL to GDS and its hand-off views, then runs
+# the sign-off command, the project's own checks and the integrator reports;
+# hours on this machine. SIGNOFF_ARGS=--record renews runs/signoff.csv from
+# the run. The views come first, because the sign-off holds the committed
+# abstract and timing models to them.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) final
-	signoff run $(CONFIG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+	$(MAKE) handoff-views; status=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) handoff-reports || status=1; \
+	exit $$status

@@ -391,7 +391,7 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/7_handoff.hash $(FINAL_DIR)/$(DESIG
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn gplace place cts groute route eco final handoff check-floorplan flow-times flow-clean
+.PHONY: synth floorplan pdn gplace place cts groute route eco final handoff-views check-floorplan flow-times flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pins.odb
@@ -404,7 +404,7 @@ route: $(FLOW_BUILD)/5_2_droute.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FINAL_DIR)/$(DESIGN).gds
 
-handoff: $(HANDOFF_DIR)/$(DESIGN).gds
+handoff-views: $(HANDOFF_DIR)/$(DESIGN).gds
 	@echo "flow: check_handoff.py $(HANDOFF_DIR)"
 	@$(FLOW_ENV) $(FLOW_PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --work $(FLOW_BUILD)/handoff/check
 
