@@ -162,3 +162,17 @@ reason = "registers are 32-bit words, so the byte offset within a word is ignore
 what   = "constant_output"
 names  = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the block answers OKAY (00) or SLVERR (10) only, as the interface specification's register map states, so bit 0 of each response is 0"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+
+# make handoff-views-commit copies them from build/handoff, which make signoff
+# rebuilds ahead of the sign-off
+[[rebuilt]]
+committed = "handoff/machakos_div.lef"
+built     = "build/handoff/machakos_div.lef"
+
+[[rebuilt]]
+committed = "handoff/machakos_div_*.lib"
+built     = "build/handoff/machakos_div_*.lib"
