@@ -264,9 +264,9 @@ REPORT_KIT       = --slow-libs "$(SLOW_LIB) $(MACRO_SLOW_LIBS)" --fast-libs "$(F
 handoff: handoff-views
 	$(MAKE) handoff-reports
 
-# Without a sign-off run the reports start one of the groups that they read
+# Without a sign-off run the reports start the groups that they read
 $(SIGNOFF_RUN)/report.json:
-	signoff run $(CONFIG) --only timing,power,ir
+	signoff run $(CONFIG) --only bench,timing,power,ir
 
 handoff-reports: $(SIGNOFF_RUN)/report.json
 	mkdir -p $(HANDOFF_REPORTS)
