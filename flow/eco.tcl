@@ -572,6 +572,30 @@ proc place_changed {before} {
     check_placement -verbose
 }
 
+# TopMetal1 is the only vertical layer over an SRAM. Its wires take 3.28 um
+# (width and spacing 1.64 um) on a 2.28 um track pitch, so the global router
+# counts three or four tracks in a 7.2 um GCell where two wires fit. Over
+# the weight SRAM the full route had left no room, and in run 016 the nets
+# of driver buffers were given straight crossings there, which held the
+# detailed router on TopMetal1 spacing markers. A blockage on TopMetal1 over
+# each macro in CROSSING_CLOSED_MACROS sends changed nets round the macro
+# while they are routed globally. It is removed before the detailed route,
+# so the wires already over the macro stay legal.
+proc close_top_metal {} {
+    set block     [ord::get_db_block]
+    set layer     [[ord::get_db_tech] findLayer TopMetal1]
+    set blockages {}
+    foreach name $::env(CROSSING_CLOSED_MACROS) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "CROSSING_CLOSED_MACROS names $name, which is not in the database"
+        }
+        set box [$inst getBBox]
+        lappend blockages [odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $blockages
+}
+
 # Signal nets named at the markers of the router's last report
 proc marker_nets {report} {
     set nets [dict create]
@@ -668,6 +692,7 @@ proc routed_round {index route_args} {
     foreach inst [[ord::get_db_block] getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
+    set closed [close_top_metal]
     global_route -start_incremental
     # A placement estimate clears the estimator's state (EST-0104 otherwise),
     # and each kind of edit is made on a fresh one
@@ -694,6 +719,9 @@ proc routed_round {index route_args} {
         -repair_tns 100 -verbose
     place_changed $before
     global_route -end_incremental -congestion_report_file $build/reports/${tag}_congestion.rpt
+    foreach blockage $closed {
+        odb::dbObstruction_destroy $blockage
+    }
 
     route_changed $route_args $::drc_report
     for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {

@@ -197,6 +197,8 @@ ECO_VARS          := BALANCE_STAGE ECO_ROUND RC_CORNER_SCALES CLOCK_SLEW_TARGET 
 #   flops a buffer at the driver (a scratch run on the routed
 #   database of runs 015 and 016 at 8 threads so ended with no violation
 #   and no marker)
+# CROSSING_CLOSED_MACROS: macros whose TopMetal1 the rounds' global routes
+#   may not use, so that nets they change go round the macro (empty: none)
 # SHIFT_HOLD_STAGE: least delay of one SHIFT_HOLD_CELL at the fast corner
 #   (0.24 ns in Liberty at the smallest load and slew, less the 5% derate)
 # ROUTED_HOLD_CELL, ROUTED_HOLD_STAGE: delay cell put in front of an
@@ -213,6 +215,7 @@ NET_BUFFER          ?= sg13g2_buf_8
 CROSSING_NET_BUFFER ?= 1
 CROSSING_KEEP_MACROS ?= u_adapt_engine.u_weight_ram.u_macro
 CROSSING_KEPT_FIX   ?= 1
+CROSSING_CLOSED_MACROS ?=
 SHIFT_SDC           ?= constraints/shift.sdc
 SHIFT_HOLD_CELL     ?= sg13g2_dlygate4sd3_1
 SHIFT_HOLD_STAGE    ?= 0.22
@@ -227,7 +230,7 @@ HOLD_CELL_LIMIT     ?= 2
 HOLD_CELL_SETUP_ROOM ?= 1.0
 ROUTE_RETRIES       ?= 2
 ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_TAP_WINDOW CLOCK_SINK_SLEW SRAM_LEAD_WINDOW NET_BUFFER \
-                       CROSSING_NET_BUFFER CROSSING_KEEP_MACROS CROSSING_KEPT_FIX SHIFT_SDC SHIFT_HOLD_CELL SHIFT_HOLD_STAGE SHIFT_HOLD_MARGIN ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN \
+                       CROSSING_NET_BUFFER CROSSING_KEEP_MACROS CROSSING_KEPT_FIX CROSSING_CLOSED_MACROS SHIFT_SDC SHIFT_HOLD_CELL SHIFT_HOLD_STAGE SHIFT_HOLD_MARGIN ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN \
                        ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTED_HOLD_CELL ROUTED_HOLD_STAGE HOLD_CELL_LIMIT \
                        HOLD_CELL_SETUP_ROOM ROUTE_RETRIES
 
