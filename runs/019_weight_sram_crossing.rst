@@ -22,10 +22,11 @@ naming the weight SRAM. The flow's defaults are unchanged.
 
 The weight SRAM (972.0 to 1,756.48 um by 321.3 to 385.66 um) is mirrored,
 so its Metal2 pins lie along its north edge. Over the macro, Metal1 to
-Metal4 belong to the SRAM and Metal5 carries the SRAM grid's straps, 4 um
-wide every 20 um, the last of which (VDD, y = 371.3 to 375.3 um) runs 10.4
-um inside the pin edge. A net can cross the macro from south to north only
-on TopMetal1. A TopMetal1 wire needs 1.64 um of width and 1.64 um of space
+Metal3 are blocked, Metal4 holds the SRAM's supply pins and obstructions,
+and Metal5 carries the SRAM grid's straps, 4 um wide every 20 um, the last
+of which (VDD, y = 371.3 to 375.3 um) runs 10.4 um inside the pin edge. No
+signal wire of the routed database runs on Metal4 there, and nets cross the
+macro from south to north on TopMetal1 alone. A TopMetal1 wire needs 1.64 um of width and 1.64 um of space
 on a 2.28 um track pitch, so neighbouring tracks cannot both carry a wire,
 and the 39.7 um between two core-grid straps (12 um wide, 55 um apart) holds
 nine wires on alternate tracks.
