@@ -123,3 +123,48 @@ input port to an output port of the branch links. The slot runs the beamformer
 pass and then the canceller pass back to back through the weight SRAM, as
 DR-10 allows. Both are covered by ``+test=workload``, which also measures the
 pair interval, and by ``+test=backpressure``.
+
+Faults of the implementation, found by the runs, the sign-off and the
+hand-off checks after the plan was closed, are listed in table 2 with the
+same columns. The runs are those of ``runs/``.
+
+.. table:: 2 Faults found in implementation
+
+   =====  ========  ========================================  ============================================  ==================================
+   ID     Severity  Failing case                              Fix or reason for none                        Covering test or run
+   =====  ========  ========================================  ============================================  ==================================
+   DR-15  medium    The antenna repair after detailed         The ECO stage gives every net above 90% of    The ECO stage's log of the
+                    routing, with its 10% ratio margin, ran   a limit on the routed database's check a      release run (nets above 90% before
+                    only when the plain check failed. Run     diode at its worst gate pin                   and after each round), ``make
+                    018 read 199.65 of 200 on the input of    (``ANTENNA_NEAR``).                           antenna-strict`` on its GDS
+                    ``fanout28116``, and a stricter reading
+                    of the kit's deck found three nets over
+                    Ant.b (202.6, 200.4, 200.3).
+   DR-16  medium    ``write_abstract_lef                      The obstruction of each pin layer is written  Hand-off check (abstract read
+                    -bloat_occupied_layers`` covered the      again with an opening of one layer pitch      back), ``make handoff-selftest``
+                    pins with the obstruction of their        round every pin.
+                    layer, so a router had no access to them
+                    (DRT-0073).
+   DR-17  medium    ``write_timing_model`` ignores timing     Each input's setup and hold constraint is     Hand-off check: model port slacks
+                    derates: the models came out the same     given the slack that OCV costs that input.    against the flat netlist within
+                    with and without OCV and read setup and                                                 30 ps at each corner
+                    hold better than the sign-off.
+   DR-18  medium    The first hand-off script read the SDC    The SDC is read on the corner's SPEF with     Hand-off check: port slacks of the
+                    before the SPEF, so the procedures that   the tree built, as the sign-off reads it,     resolved SDC against the sign-off
+                    pick each port budget's reference pin     and the arrival of that pin is written into
+                    ran on clock arrivals without             every budget.
+                    parasitics.
+   DR-19  low       The integration notes gave the core_clk   The notes give the lengths of the final       ``make check-floorplan`` (chain
+                    scan chains as 1,001 or 1,002 flip-flops  netlist: 1,008 in chains 0 to 5, 1,007 in     lengths), own scan shift
+                    each; the netlist has 1,008 in chains 0   chain 6 and 201 in chain 7.
+                    to 5 and 1,007 in chain 6.
+   DR-20  medium    Driver buffers on nets across the weight  ``CROSSING_CLOSED_MACROS`` closes TopMetal1   Run 019 (scratch ECO stage with
+                    SRAM held the detailed router on          over the named macros to each ECO round's     the seven nets buffered and the
+                    TopMetal1 markers over the macro's pin    global route. It is empty by default, since   weight SRAM named: no marker)
+                    edge (runs 014 and 016). The global       the ECO stage sizes those drivers instead
+                    router counts three or four TopMetal1     (run 017).
+                    tracks in a 7.2 um GCell where two wires
+                    fit, and gave the new nets crossings
+                    that the full route had left no room
+                    for.
+   =====  ========  ========================================  ============================================  ==================================

@@ -24,7 +24,7 @@ specification, and its implementation in the Machakos-DIV specification.
 ``make handoff`` builds the views of table 2.1 from the final routed database
 into ``build/handoff/``, running the flow up to that database first where it is
 not current, and then checks them (``flow/README.rst`` section 13). The views
-of run 018 pass that check.
+of run 020 pass that check.
 
 .. table:: 2.1 Hand-off views
 
@@ -62,7 +62,7 @@ The timing models carry the block's OCV in their setup and hold constraints.
 Their clock-to-output arcs expect the chip's derates of 5%, as the cells
 inside would get them. Their constraints are scalars taken at an ideal input
 edge. Against the flat netlist with a ``sg13g2_buf_2`` at each input, the
-port slacks of the models of run 018 differ by up to 27 ps at the slow corner
+port slacks of the models of run 020 differ by up to 27 ps at the slow corner
 and 7 ps at the fast corner. The paths from ``core_rst_n`` and ``reg_rst_n``
 are bounded by a maximum delay that ignores the clock latency, which a model
 constraint cannot express, so the flat netlist must be used to time them.
@@ -101,22 +101,44 @@ registers directly.
 VDD and VSS enter only at ten TopMetal2 pins on the north edge, five for each
 net and evenly spaced. They lie under the chip's core ring, which connects to
 them from above. VDD and VSS pins alternate a tenth of the block width apart,
-starting with VDD at one twentieth. On the 2,750 um width the VDD pins are at
-137.5, 687.5, 1,237.5, 1,787.5 and 2,337.5 um from the west edge and the VSS
-pins 275 um east of each. Each pin is 12 um wide. The positions move with the
-width until the outline is fixed, and the abstract gives the exact shapes.
+starting with VDD at one twentieth: the VDD pins are at 137.5, 687.5,
+1,237.5, 1,787.5 and 2,337.5 um from the west edge and the VSS pins 275 um
+east of each. Each pin is 12 um wide, and the abstract gives the exact shapes.
 
-The block's grid is sized for a peak power of 150 mW, an estimate from the
-placed netlist, which is 125 mA per net and 25 mA per pin, or 31 mA per pin at
-1.25 times peak. The measured peak power replaces the estimate once the
-sign-off run has measured it on the routed database (Machakos-DIV
-specification section 11). The connection from the ring to each pin must carry
-that current within the chip's own EM limit.
+The peak power is 77.96 mW at the typical corner (1.20 V), measured by the
+sign-off in run 020 on the routed database with the activity of the
+bench's workload run in the window where the FFT transforms both branches
+while both adaptive loops run. Table 5.1 gives the current of each supply pin
+from the sign-off's static analysis of that window (``ir.rpt``). Each pin and
+the ring's connection to it must carry the current at 1.25 times peak within
+the chip's own EM limit.
+
+.. table:: 5.1 Supply pin currents, run 020
+
+   ====  ==========  ==============  ======================
+   Net   Pin x (um)  At peak (mA)    At 1.25 x peak (mA)
+   ====  ==========  ==============  ======================
+   VDD   137.5       11.75           14.69
+   VDD   687.5       12.28           15.35
+   VDD   1,237.5     13.28           16.60
+   VDD   1,787.5     13.84           17.30
+   VDD   2,337.5     13.83           17.29
+   VSS   412.5       13.86           17.33
+   VSS   962.5       13.67           17.08
+   VSS   1,512.5     13.30           16.63
+   VSS   2,062.5     12.54           15.67
+   VSS   2,612.5     11.61           14.52
+   ====  ==========  ==============  ======================
 
 The block holds its own static drop, from its pins to its cells, within 2% per
 rail at 1.25 times peak power. That 2% is the block's share of the supply
-budget. The drop of the chip's ring and grid up to the pins adds to it, so the
-chip must budget its own share from what is left.
+budget. With the pins held at the ideal supply, the measured drop at 1.25
+times peak is 0.695% on VDD and 0.658% on VSS (run 020). The drop of
+the chip's ring and its taps up to the pins adds to this, so the chip must
+hold its own share within what its budget leaves beyond the block's 2%, and
+feed all ten pins. Every supply wire and via of the block stays under 60% of
+the technology LEF's DC limit at 1.25 times peak current, the worst a Metal1
+rail at 0.485 of that allowance (``em.rpt``).
 
 6 Signal pins and port budgets
 ==============================
@@ -157,10 +179,11 @@ FIFO full is dropped and counted, because the adaptive loops never stall.
 7 Scan
 ======
 
-The block has eight scan chains, stitched inside it. Chains 0 to 6
-(``scan_in[6:0]`` to ``scan_out[6:0]``) are on ``core_clk``, with 1,001 or
-1,002 flip-flops each, and chain 7 (``scan_in[7]`` to ``scan_out[7]``) is on
-``reg_clk`` with 201. For shifting, ``test_mode`` and ``scan_en`` are both 1,
+The block has eight scan chains, stitched inside it, with 7,256 scan
+flip-flops in all. Chains 0 to 6 (``scan_in[6:0]`` to ``scan_out[6:0]``) are
+on ``core_clk``, chains 0 to 5 with 1,008 flip-flops each and chain 6 with
+1,007, and chain 7 (``scan_in[7]`` to ``scan_out[7]``) is on ``reg_clk`` with
+201. For shifting, ``test_mode`` and ``scan_en`` are both 1,
 and both clocks run at 25 MHz in phase. ``scan_en`` opens the three clock
 gates, and ``test_mode`` bypasses the reset synchronizers. In functional
 operation the chip holds ``test_mode`` and ``scan_en`` at 0. The chain order is
@@ -186,3 +209,34 @@ The branch delay D (register DELAY) moves the branch against the canceller's
 reference, which lags the branch by 16 samples at TAPS = 8 (Machakos-DIV
 specification section 2.4). Its reset value of 18 suits the workload signal of
 the reference model. A write to DELAY restarts the window framing.
+
+9 Layout
+========
+
+The block carries no metal fill and no fill for density on any layer. Its
+rows are filled with the kit's plain filler cells, not decap cells. Density
+on every layer is left to the chip's fill, which must treat the block's
+outline as open to it and keep clear of the block's wiring by the kit's
+rules. The kit's DRC deck, run by the sign-off on the block's GDS without
+density rules, finds no violation (run 018).
+
+The sign-off's antenna check on the routed database finds no violation.
+The kit's KLayout antenna deck and a stricter reading of it, which credits a
+diode only from the metal that joins it, are run on the GDS outside the
+sign-off (``make antenna-deck`` and ``make antenna-strict``). The record of
+run 020 gives their results on the released GDS. Every net whose ratio on the routed wires came within
+90% of its limit carries a protection diode. The block's pins carry no
+diode of the block for wiring outside it, so the chip's router must protect
+the nets that it routes to them by its own rules.
+
+10 What the views leave out
+===========================
+
+The timing models hold ``func`` only, at the slow and the fast corner. The
+``shift`` mode, the typical corner, power and noise are not in them. The
+SDC files carry ``shift`` at both corners, to be timed on the netlist with
+the SPEF. The reset paths from ``core_rst_n`` and ``reg_rst_n`` are bounded
+by a maximum delay that no model constraint can express, so they must be
+timed on the netlist as well. The models take their constraints at an ideal
+input edge, which reads hold up to 27 ps better at the slow corner than the
+flat netlist with a ``sg13g2_buf_2`` at the input (section 2).
