@@ -86,10 +86,126 @@ within 30 ps.
 
 ``power.rpt``: 77.96 mW at the typical corner in the bench's peak window.
 
-6 Not yet run
+7 Final paths
 =============
 
+From ``timing.rpt`` of ``make handoff`` (the sign-off's setup.rpt and
+hold.rpt of the final database, each path's stages from an own OpenSTA
+session whose slack equals the sign-off's to 1 ps). Skew is capture less
+launch clock arrival. Cell and wire are the largest cell arc and the
+largest wire of the data path (ns).
+
+.. table:: 7.1 Worst setup paths, func, slow corner
+
+   ==  =======  =======  ==========  ==================================================================  ======  ======
+   #   slack    skew     class       start -> end                                                        cell    wire
+   ==  =======  =======  ==========  ==================================================================  ======  ======
+   1   0.0859   -0.4894  datapath    ``u_fft_buffers.read_select_delay2[0]`` ->                          0.948   0.164
+                                     ``u_fft_engine.sample_a[3]`` (largest cell ``place22650``,
+                                     ``sg13g2_buf_1``)
+   2   0.0991   0.0884   SRAM read   ``u_fft_buffers.u_bank0_branch1_half1.u_macro`` ->                  6.843   0.045
+                                     ``u_fft_buffers.capture[237]``
+   3   0.1149   -1.3190  datapath    ``u_host_regen.u_cordic_vector.iteration[1]`` -> ``...y[14]``       0.456   0.007
+   4   0.1302   -1.2394  datapath    ``u_host_regen.multiplier[1]`` -> ``u_host_regen.partial_low[25]``  0.437   0.005
+   5   0.1304   -1.2391  datapath    ``u_host_regen.multiplier[1]`` -> ``u_host_regen.partial_low[26]``  0.437   0.005
+   ==  =======  =======  ==========  ==================================================================  ======  ======
+
+.. table:: 7.2 Worst hold paths, func, fast corner
+
+   ==  =======  =======  ==========  ==================================================================  ======  ======
+   #   slack    skew     class       start -> end                                                        cell    wire
+   ==  =======  =======  ==========  ==================================================================  ======  ======
+   1   0.0497   0.1502   port        ``axi_awaddr[8]`` -> ``u_axi_regs.aw_index[6]``                     0.080   0.009
+   2   0.0509   0.2068   datapath    ``u_adapt_engine.window1[6][31]`` -> ``window1[5][31]``             0.144   0.001
+   3   0.0515   -0.1340  SRAM write  ``u_delay_line.ram_data0[27]`` -> branch 0 SRAM ``A_DIN[27]``        0.194   0.004
+   4   0.0517   0.0625   SRAM write  ``u_channel_estimator.w1[30]`` -> estimate SRAM ``A_DIN[30]``       0.211   0.003
+   5   0.0517   0.3324   datapath    ``u_fft_buffers.capture[410]`` -> ``capture[443]/SCD``              0.266   0.033
+   ==  =======  =======  ==========  ==================================================================  ======  ======
+
+In ``shift`` the five worst setup paths at the slow corner are reset paths
+from ``core_rst_n`` (class reset), the worst +22.619 ns to
+``u_fft_engine.request_data[6]`` (skew -0.160 ns, largest cell 1.208 ns,
+wire 0.292 ns). The five worst hold paths at the fast corner are, first,
+``core_rst_n`` -> ``u_delay_line.write_pointer[7]`` at +0.0356 ns (reset,
+skew +0.338 ns, largest cell ``place25196`` 0.142 ns), then the four func
+paths 1 to 4 of table 7.2, which ``shift`` times alike. No path crosses
+between the clocks among these.
+
+What limits the worst setup path: the FFT buffers' read select leaves
+``read_select_delay2[0]`` through ``place22650``, a ``sg13g2_buf_1`` that
+placement put on the select's fanout, whose arc alone is 0.948 ns, and its
+capture register sits on the gated FFT branch, whose clock arrives 0.489
+ns before the launch. The next try for margin is to size that buffer up or
+duplicate the select register per bank in the ECO stage, and to give the
+gated FFT branch part of the delay that the free branch has, which the
+clock report's local setup pair (the FFT engine's clock gate, 1.379 ns)
+shows to be the earliest sink of the tree. Path 2 is bound by the 512x64
+SRAM's read (6.843 ns at the slow corner); its only lever is the SRAM's
+clock lead, already 0.528 ns against the mean. The worst hold paths are
+0.050 ns above zero, the ECO stage's hold margin.
+
+8 Clock trees
+=============
+
+From ``clocks.rpt`` of ``make handoff`` (slow corner, arrivals with the
+derates, ns):
+
+.. table:: 8.1 Skew
+
+   ========  =====  =====  =====  =====  ======  ========  ========
+   tree      pins   min    max    mean   global  local su  local ho
+   ========  =====  =====  =====  =====  ======  ========  ========
+   core_clk  7068   2.580  4.127  3.179  1.548   2.101     -1.619
+   reg_clk   201    3.052  3.310  3.248  0.258   0.281     -0.773
+   ========  =====  =====  =====  =====  ======  ========  ========
+
+The core_clk global skew includes the clock gates' own pins and the
+early SRAM branches. Its local setup pair is ``u_core_reset_sync.stage2``
+(3.499 ns) to the FFT engine's clock gate (1.379 ns).
+
+.. table:: 8.2 Insertion delay at the port registers and SRAMs
+
+   ===============  ========  ====  =====  =====  =====  =========
+   sinks            clock     pins  min    max    mean   from mean
+   ===============  ========  ====  =====  =====  =====  =========
+   ``branch*``      core_clk  69    3.128  3.593  3.213  0.414
+   ``soft_*``       core_clk  43    2.908  2.949  2.932  0.270
+   ``host_*``       core_clk  133   3.216  3.507  3.353  0.329
+   ``axi_*``        reg_clk   98    3.216  3.298  3.249  0.050
+   13 SRAM clocks   core_clk  13    2.580  3.302
+   ===============  ========  ====  =====  =====  =====  =========
+
+The SRAM leads on the mean of all core_clk sinks run from -0.123 ns (the
+weight SRAM, whose own registers sit later) to 0.599 ns; the own clock
+report judges each against its own registers and passes (0.3 to 0.5 ns).
+
+9 Other reports
+===============
+
+``em.rpt`` (1.25 x peak, allowance 60% of the LEF limit)::
+
+   layer      unit    LEF limit  allowed   items    worst current (mA)  ratio
+   Metal1     mA/um       1.000    0.600  306129   0.2915        0.128  0.486   (VSS)
+   Metal1     mA/um       1.000    0.600  315394   0.2662        0.117  0.444   (VDD)
+   TopVia2    mA/cut     10.000    6.000     455   0.4804       17.295  0.080   (VDD)
+
+``trunks.rpt``: every segment from each clock pin to the first buffer is
+0.40 um on a 0.20 um default (core_clk 28.3 um on Metal3 and Metal4,
+reg_clk 32.0 um), all ok.
+
+``power.rpt``: 77.96 mW at typ_1p20V_25C, window 1,675,121 to 2,432,771
+ns of the workload run; internal 57.909, switching 20.035, leakage 0.017
+mW; clock 22.200, sequential 28.287, combinational 11.629, macro 15.845 mW.
+
+Against run 018: setup +0.086 ns (+0.023, from the diodes' changes to the
+routed wires and the ECO rounds that followed), hold 0.0356 ns in
+``shift`` (+0.001) and 0.0497 ns in ``func``, EM worst ratio 0.486
+(0.485), drop 0.556% VDD (unchanged), utilization 53.43% (unchanged).
+
+10 Not yet run
+==============
+
 The full sign-off with ``--record``, the release run, ``make
-antenna-deck`` and ``make antenna-strict`` on this GDS, and the layout
-picture of this database were started or pending when this record was
-written.
+antenna-deck`` and ``make antenna-strict`` on this GDS were running when
+this record was written. The layout picture in the README is of this
+database.
