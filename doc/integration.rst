@@ -218,13 +218,12 @@ rows are filled with the kit's plain filler cells, not decap cells. Density
 on every layer is left to the chip's fill, which must treat the block's
 outline as open to it and keep clear of the block's wiring by the kit's
 rules. The kit's DRC deck, run by the sign-off on the block's GDS without
-density rules, finds no violation (run 018).
+density rules, finds no violation (run 020).
 
 The sign-off's antenna check on the routed database finds no violation.
-The kit's KLayout antenna deck and a stricter reading of it, which credits a
-diode only from the metal that joins it, are run on the GDS outside the
-sign-off (``make antenna-deck`` and ``make antenna-strict``). The record of
-run 020 gives their results on the released GDS. Every net whose ratio on the routed wires came within
+The kit's KLayout antenna deck finds none in the GDS, and neither does a
+stricter reading of it that credits a diode only from the metal that joins
+it (``make antenna-deck`` and ``make antenna-strict``, run 020). Every net whose ratio on the routed wires came within
 90% of its limit carries a protection diode. The block's pins carry no
 diode of the block for wiring outside it, so the chip's router must protect
 the nets that it routes to them by its own rules.
