@@ -397,12 +397,53 @@ section 3.1.
 4.3 Clock gates
 ---------------
 
+Every clock gate is a ``clock_gate`` instance (``sg13g2_slgcp_1``), whose
+latch holds the enable while the clock is high. Its test enable is
+``scan_en``, so every gate is open in ``shift``. A gate is open while its
+registers load, and while the core domain is in reset, because the registers
+behind it are reset synchronously and the reset needs a clock edge. No SRAM is
+behind a gate, because a gated twiddle SRAM would lose AXI writes made while
+the FFT is idle, and the SRAM clock lead of section 8 is set on the free tree.
+
 The FFT engine, the estimator and the combiner are idle for most of a symbol,
-so each has a clock gate, instantiated through ``clock_gate``
-(``u_fft_engine.u_clock_gate``, ``u_channel_estimator.u_clock_gate``,
-``u_mrc_combiner.u_clock_gate``). A gate is open while its unit is busy, while
-a start is pending and while the core domain is in reset. Its test enable is
-``scan_en``. The SRAMs and the twiddle access logic are on the ungated clock.
+so each has a gate for the whole unit, open while the unit is busy or a start
+is pending. In release 1.0 these three gates were the only ones, and the
+adaptive engine's 3,536 flip-flops ran on the free clock through the
+workload's peak window (section 7.2). Release 1.1 adds gates for register
+groups that load in a small share of the peak window's cycles, each enable
+formed from the load conditions that the group already has. Table 4.3 lists
+the gates. A group whose registers load in more than about half the cycles of
+the peak window, such as the multiply and accumulate pipelines of the
+adaptive engine, stays on the free clock, because its gate would be open most
+of the time.
+
+.. table:: 4.3 Clock gates
+
+   ============================================  ===========  =================================  ==============
+   Gate                                          Flip-flops   Group                              Loads in peak
+                                                                                                 window
+   ============================================  ===========  =================================  ==============
+   ``u_fft_engine.u_clock_gate``                 562          FFT engine                         0.65
+   ``u_channel_estimator.u_clock_gate``          1,068        estimator                          0.00
+   ``u_mrc_combiner.u_clock_gate``               509          combiner                           0.00
+   adaptive engine, sample windows               576          ``window0``, ``window1``           0.09
+   adaptive engine, reference window             288          ``reference``                      0.18
+   adaptive engine, operands                     227          tap delays, update and filter      0.34
+                                                              operands
+   adaptive engine, results                      136          slot settings, results, residuals  under 0.3
+   host regenerator, filter line                 704          ``line``                           0.24
+   host regenerator, results                     230          sums, filter output, power, error  0.01 to 0.25
+   CORDIC stages                                 about 200    vectoring and rotation registers   0.16
+   host output                                   128          FIFO entries                       0.01
+   delay line                                    128          SRAM write data, delayed samples   0.44
+   FFT buffers, two capture gates                2 x 256      SRAM read data capture             reads only
+   domain bridge                                 157          event counters, twiddle exchange   0.03
+   ============================================  ===========  =================================  ==============
+
+The load fractions are those of ``scripts/register_activity.py`` on the
+bench's ``test=workload`` run between ``peak_start_ns`` and ``peak_end_ns``
+(90,218 ``core_clk`` cycles). The RTL names each new gate's instance after
+its group, and the enable of each is given there beside it.
 
 5 Modes and scan
 ================
@@ -642,6 +683,42 @@ is 25 and 31 mA per pin. The grid holds the drop limit of section 7.3 up to
 about 200 mW. The power of the workload's peak window, measured by the sign-off
 run on the routed database, replaces this estimate (section 11).
 
+7.2.1 Power plan
+~~~~~~~~~~~~~~~~
+
+Release 1.0 took 77.96 mW in the workload's peak window at the typical corner
+(run 020): clock network 22.20 mW, flip-flops 28.29 mW, logic 11.63 mW and
+SRAMs 15.85 mW. The clock network and the registers take 65% of it, and the
+adaptive engine's 3,536 flip-flops on the free clock alone take 18.1 mW, about
+5.1 uW each, while a flip-flop behind a closed gate takes about 0.3 uW.
+Release 1.1 must take at most 66.0 mW in the same window. Table 7.2.1 gives
+the changes and the gain that each is expected to bring. The gains are
+estimates from those per-flip-flop figures and from the tree's buffer counts,
+and the sign-off power of the routed database replaces them (section 11).
+
+.. table:: 7.2.1 Power plan, peak window, typical corner
+
+   ===============================================  ============  ==========================================
+   Change                                           Gain (mW)     Basis
+   ===============================================  ============  ==========================================
+   Clock gates of table 4.3 on about 3,300          about 12      (5.1 - 0.3) uW for each flip-flop, times
+   flip-flops of the free clock                                   the share of cycles its gate is closed
+   Leaf buffers behind those gates                  about 2.5     about 410 ``sg13g2_buf_4`` leaves, about
+                                                                  8 uW each while they switch
+   Trunk buffer spacing 400 um instead of 150 um    about 3       about 240 fewer ``sg13g2_buf_16``, about
+                                                                  23 uW each, less the longer wires they
+                                                                  then drive
+   No dummy loads                                   about 0.5     340 inverters on leaf nets
+   Fewer hold cells on a balanced tree              under 1       part of 1,354 delay cells
+   Predicted peak power                             about 60      77.96 less the gains above
+   ===============================================  ============  ==========================================
+
+Decap cells fill the free sites of the rows ahead of plain fill cells, placed
+before detailed routing, and keep part of each gap free for the cells that
+the ECO rounds add. An ``sg13g2_decap_8`` holds 35.5 fF between VDD and VSS
+at 1.2 V and the typical corner (``scripts/decap_capacitance.sp``), and its
+leakage of 0.8 nW is part of the sign-off power.
+
 7.3 IR drop
 -----------
 
@@ -706,12 +783,75 @@ to 1.25 times peak and reports each rail with its worst segment and via.
 Each clock tree is rooted at its pin on the south edge (``core_clk`` in group
 4 and ``reg_clk`` in group 6 of interface specification table 2.2). The net
 from the pin to the first buffer of each tree is routed at twice the default
-width and twice the default spacing on every layer. Leaves take at most eight
-sinks, the kit's fanout limit. The ``core_clk`` tree drives every core
-register and the three clock gates. The ``reg_clk`` tree, with 201 sinks, is
-far shallower than the core tree, so a chain of buffers ahead of its root
-brings its mean register arrival to that of ``core_clk``, and the paths
-between the domains need no hold buffers.
+width and twice the default spacing on every layer, and the first buffer
+stands in the bottom row at the pin.
+
+8.1 Structure
+-------------
+
+The ``core_clk`` tree is an H-tree of ``sg13g2_buf_16`` trunks down to
+clusters of at most eight sinks, the kit's fanout limit, each driven by an
+``sg13g2_buf_4``. Table 8.1 gives its settings and the reason for each.
+
+.. table:: 8.1 Tree settings
+
+   ===========================  ===========  ======================================================
+   Setting                      Value        Reason
+   ===========================  ===========  ======================================================
+   Leaf cluster                 8 sinks,     the kit's fanout limit of 8 holds on clock nets; 60 um
+                                60 um        keeps a leaf inside one placement region
+   Trunk buffer spacing         400 um       a ``sg13g2_buf_16`` drives 400 um of Metal4 and
+                                             Metal5 within the clock slew limit; at 150 um (release
+                                             1.0) the tree was 19 buffers deep, with 487
+                                             ``sg13g2_buf_16``
+   Dummy loads                  none         they balance leaf loads that the cluster size already
+                                             evens out, and each one switches every cycle
+   Clock gates                  sinks of     the tree builder hangs each gate high enough that its
+                                the tree     subtree's insertion delay matches the free branches
+   Balance chains               ``sg13g2_    early subtrees, taken as high in the tree as possible,
+                                buf_2``      are delayed into the skew window below
+   ===========================  ===========  ======================================================
+
+The tree builder places each clock gate's subtree below the gate, so a gate
+drives only the leaves of its own group. The gates are placed by the placer
+beside the logic of their enables, which lies among their registers.
+
+8.2 Skew budget
+---------------
+
+The skew of the ``core_clk`` tree is held at the register clock pins, at the
+slow corner, on the routed and extracted database. Table 8.2 gives the budget.
+The clock gates' own clock pins and the SRAM clock pins are not registers and
+are reported apart.
+
+.. table:: 8.2 Skew budget, slow corner
+
+   ==============================================  ==========  =============================================
+   Item                                            Bound (ns)  How it is held
+   ==============================================  ==========  =============================================
+   Global skew, every ``core_clk`` register        0.50        the tree; balance chains into a 0.30 ns
+                                                               window after the tree; the ECO rounds on
+                                                               the extraction
+   Window after the tree, placement parasitics     0.30        balance chains up to the 99th percentile
+   Allowance for routing and extraction            0.20        the rest of the global bound
+   Port registers from their clock's mean          0.50        sign-off port skew; own leaves in the ECO
+   SRAM clock lead on its registers' mean          0.30 to     the SRAM subtrees and trim chains
+                                                   0.50
+   Clock gate pins before their registers          not bound,  the enable of a gate must settle within the
+                                                   reported    gate's clock arrival, which timing checks
+   ==============================================  ==========  =============================================
+
+Local skew between a launching and a capturing register lies within the
+global skew, and hold is repaired where it is short. In release 1.0 the
+register arrivals ran from 2.58 to 4.13 ns, a global skew of 1.548 ns (run 020),
+and the 19-buffer tree spread by 0.83 ns already on placement parasitics.
+
+8.3 Register clock and SRAM clocks
+----------------------------------
+
+The ``reg_clk`` tree, with 201 sinks, is far shallower than the core tree, so
+a chain of buffers ahead of its root brings its mean register arrival to that
+of ``core_clk``, and the paths between the domains need no hold buffers.
 
 The tree builder would give the 13 SRAMs a tree of their own, balanced against
 nothing, so their clock pins are hung on the register tree instead. The north
@@ -720,14 +860,12 @@ of the register tree, with a chain of buffers ahead of it. Every SRAM has a
 buffer of its own beside its pins, with a trim chain ahead of it where its lead
 needs one. The SRAM clocks are balanced to arrive 0.4 ns
 (``SRAM_CLOCK_EARLY``) before the mean arrival of the registers that launch
-into each SRAM and capture its read data. After the clock stage and its
-repair, before routing, they lead those registers by 0.35 to 0.48 ns at the
-slow corner and by 0.11 to 0.23 ns at the fast corner.
+into each SRAM and capture its read data.
 
-The binding timing path is SRAM read data. Table 8.1 derives its margin at the
+The binding timing path is SRAM read data. Table 8.3 derives its margin at the
 slow corner (1.08 V, 125 C).
 
-.. table:: 8.1 SRAM read path at the slow corner
+.. table:: 8.3 SRAM read path at the slow corner
 
    =============================================================  ================
    Item                                                           ns
