@@ -235,6 +235,9 @@ clock-report-selftest:
 	! CLOCK_DB=$(CHECKS)/clock_bad/near_root.odb CLOCK_PARASITICS=placement $(CLOCK_KIT) \
 	    $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_bad/near_root.log
 	grep -q "u_adapt_engine.u_weight_ram.u_macro .* OUTSIDE" $(CHECKS)/clock_bad/near_root.log
+	! CLOCK_DB=$(FINAL_ODB) CLOCK_CORNER=slow CLOCK_SKEW_BOUND=0.1 $(CLOCK_KIT) \
+	    $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_bad/skew_bound.log
+	grep -q "core_clk global skew .* over the bound of 0.100 ns" $(CHECKS)/clock_bad/skew_bound.log
 	! CLOCK_DB=$(FLOW_BUILD)/3_4_place.odb $(CLOCK_KIT) $(OPENROAD) scripts/clock_report.tcl
 
 # The placed database has no routing, and a missing one cannot be measured

@@ -37,7 +37,9 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # One tree from each clock pin. Leaves take at most eight sinks, because the
-# kit's fanout limit of 8 holds on clock nets too.
+# kit's fanout limit of 8 holds on clock nets too. The trunk buffers stand
+# CTS_BUFFER_DISTANCE apart, and the leaves get no dummy loads, which switch
+# every cycle and did not narrow the spread of the arrivals.
 clock_tree_synthesis \
     -buf_list                     $::env(CTS_BUFFERS) \
     -root_buf                     $::env(CTS_ROOT_BUFFER) \
@@ -47,6 +49,7 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers     $::env(CTS_BUFFER_DISTANCE) \
     -repair_clock_nets \
+    -dont_use_dummy_load \
     -apply_ndr                    none
 
 # ----------------------------------------------------------------------------
@@ -77,6 +80,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 balance_reg_clk [dict get $pin_sites reg_clk]
+
+# ----------------------------------------------------------------------------
+# Register tree balance
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the gated subtrees against the free ones only
+# coarsely, and the trunk to the far end of channel A arrives late. Early
+# subtrees are delayed into the window of the skew budget.
+balance_core_tree
 
 # ----------------------------------------------------------------------------
 # Trunk rule

@@ -6,6 +6,7 @@
 source flow/common.tcl
 source flow/timing.tcl
 source flow/eco_round.tcl
+source flow/decap.tcl
 
 load_stage_corners 5_1_groute
 set ::clock_tree_built 1
@@ -18,6 +19,15 @@ unset_case_analysis [get_ports scan_en]
 if {![grt::have_routes]} {
     error "5_1_groute.odb holds no global route"
 }
+
+# ----------------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------------
+
+set decaps [insert_decaps]
+check_placement -verbose
+report_decaps $build/reports/5_2_decap.rpt
+puts "Decap cells $decaps"
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -757,14 +757,21 @@ proc routed_round {index route_args} {
     set retaps     $::sram_retaps
     set shift      [plan_shift_chains $build/$tag.odb $build/$tag.spef]
     set holds      [plan_hold_cells]
+    # The balance window is set on the first round's extraction
+    if {![info exists ::routed_window]} {
+        set ::routed_window [tree_window $::env(TREE_BALANCE_PERCENTILE) $::env(ROUTED_BALANCE_WINDOW)]
+    }
+    set balance    [plan_core_balance {*}$::routed_window]
     set diodes     [plan_antenna_diodes $build/reports/5_3_antenna_ratios.rpt]
     puts "ECO: round $index, $misses corner checks with negative slack, $electrical electrical violations,\
           [llength $taps] port taps, [llength $sinks] sink buffers, [llength $wires] net buffers,\
           [llength $trims] SRAM trims, [llength $retaps] SRAM taps, [llength $shift] shift-mode hold chains,\
-          [llength $holds] hold cells, [llength $diodes] nets above $::env(ANTENNA_NEAR)% of the antenna limit"
+          [llength $holds] hold cells, [llength $balance] tree balance chains,\
+          [llength $diodes] nets above $::env(ANTENNA_NEAR)% of the antenna limit"
     if {$index > $::env(ROUTED_ECO_ROUNDS) ||
         $misses + $electrical + [llength $taps] + [llength $sinks] + [llength $wires] + [llength $trims] +
-        [llength $retaps] + [llength $shift] + [llength $holds] + [llength $swaps] + [llength $diodes] == 0} {
+        [llength $retaps] + [llength $shift] + [llength $holds] + [llength $swaps] + [llength $balance] +
+        [llength $diodes] == 0} {
         return 0
     }
 
@@ -788,6 +795,7 @@ proc routed_round {index route_args} {
     estimate_parasitics -placement
     apply_chains $trims $::env(BALANCE_BUFFER)
     apply_chains $shift $::env(SHIFT_HOLD_CELL)
+    apply_core_balance $balance
     apply_antenna_diodes $diodes
     estimate_parasitics -placement
     # The extracted parasitics then replace the estimate on every net that

@@ -13,7 +13,8 @@ set final $build/final
 # Fill
 # ----------------------------------------------------------------------------
 
-# Plain filler cells only: the kit's decap cells break M1.b
+# Plain filler cells in what the decap cells of the routing stage left free,
+# because decap cells placed after routing break M1.b
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
@@ -55,7 +56,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $final/$::env(DESIGN).v
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Standard cells and macros over the core area, fill left out
+# Standard cells and macros over the core area, fill and decap left out
 set dbu    [$block getDbUnitsPerMicron]
 set cells  0.0
 set macros 0.0
@@ -65,7 +66,7 @@ foreach inst [$block getInsts] {
     set area   [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macros [expr {$macros + $area}]
-    } elseif {[$master getName] ni $::env(FILL_CELLS)} {
+    } elseif {[$master getName] ni [concat $::env(FILL_CELLS) $::env(DECAP_CELLS)]} {
         set cells [expr {$cells + $area}]
         incr count
     }

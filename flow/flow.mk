@@ -111,16 +111,25 @@ CTS_ROOT_BUFFER      ?= sg13g2_buf_16
 CTS_LEAF_BUFFER      ?= sg13g2_buf_4
 CTS_CLUSTER_SIZE     ?= 8
 CTS_CLUSTER_DIAMETER ?= 60
-CTS_BUFFER_DISTANCE  ?= 150
+CTS_BUFFER_DISTANCE  ?= 400
 BALANCE_BUFFER       ?= sg13g2_buf_8
 BALANCE_TOLERANCE    ?= 0.04
 SRAM_CLOCK_BUFFER    ?= sg13g2_buf_4
 SRAM_CLOCK_EARLY     ?= 0.40
 SRAM_CLOCK_TOLERANCE ?= 0.06
 SRAM_TAP_RADIUS      ?= 800
+# Balance chains after the tree: the core_clk register arrivals are brought
+# into TREE_BALANCE_WINDOW below their TREE_BALANCE_PERCENTILE, and on the
+# extraction of the routed rounds into ROUTED_BALANCE_WINDOW (ns, %)
+TREE_BALANCE_CELL       ?= sg13g2_buf_2
+TREE_BALANCE_STAGE      ?= 0.08
+TREE_BALANCE_WINDOW     ?= 0.30
+TREE_BALANCE_PERCENTILE ?= 100
+ROUTED_BALANCE_WINDOW   ?= 0.40
 CTS_VARS             := CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                         CTS_BUFFER_DISTANCE BALANCE_BUFFER BALANCE_TOLERANCE SRAM_CLOCK_BUFFER SRAM_CLOCK_EARLY SRAM_CLOCK_TOLERANCE \
-                        SRAM_TAP_RADIUS MACRO_HALO CLOCK_RC_LAYERS CLOCK_LAYERS
+                        SRAM_TAP_RADIUS MACRO_HALO CLOCK_RC_LAYERS CLOCK_LAYERS TREE_BALANCE_CELL TREE_BALANCE_STAGE \
+                        TREE_BALANCE_WINDOW TREE_BALANCE_PERCENTILE ROUTED_BALANCE_WINDOW
 
 # Timing repair after the tree (ns); margins on slew and capacitance (%) at
 # global route, whose estimate falls short of the extracted wires of long
@@ -146,8 +155,15 @@ ANTENNA_ITERATIONS ?= 5
 ANTENNA_MARGIN     ?= 10
 # Iterations of each detailed route call (the router's own default is 64)
 DROUTE_END_ITER    ?= 40
+# Decap cells before detailed routing, each row gap keeping the larger of
+# DECAP_KEEP_SITES and DECAP_KEEP_FRACTION of its sites for the ECO rounds'
+# cells and diodes. 26 sites take an sg13g2_buf_16, the widest cell that
+# the rounds add.
+DECAP_CELLS         ?= sg13g2_decap_8 sg13g2_decap_4
+DECAP_KEEP_SITES    ?= 26
+DECAP_KEEP_FRACTION ?= 0.3
 ROUTE_VARS         := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN \
-                      DROUTE_END_ITER
+                      DROUTE_END_ITER DECAP_CELLS DECAP_KEEP_SITES DECAP_KEEP_FRACTION
 
 # ECO round in the routing session, on extracted parasitics. A detailed route
 # started in a new session routes the whole design again (486,622 markers
@@ -307,10 +323,10 @@ $(eval $(call flow_stamp,4_1_cts,$(FLOW_STAMPS)/3_4_place.hash flow/cts.tcl $(CO
 $(eval $(call flow_stamp,4_2_sram,$(FLOW_STAMPS)/4_1_cts.hash flow/sram_clocks.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(CTS_VARS)))
 $(eval $(call flow_stamp,4_3_repair,$(FLOW_STAMPS)/4_2_sram.hash flow/repair.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(REPAIR_VARS)))
 $(eval $(call flow_stamp,5_1_groute,$(FLOW_STAMPS)/4_3_repair.hash flow/groute.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS)))
-$(eval $(call flow_stamp,5_2_droute,$(FLOW_STAMPS)/5_1_groute.hash flow/droute.tcl flow/eco_round.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS) $(CTS_VARS) RCX_RULES))
+$(eval $(call flow_stamp,5_2_droute,$(FLOW_STAMPS)/5_1_groute.hash flow/droute.tcl flow/decap.tcl flow/eco_round.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS) $(CTS_VARS) RCX_RULES))
 $(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl flow/eco_round.tcl flow/shift_hold.tcl \
     flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES))
-$(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_3_eco.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS)))
+$(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_3_eco.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS) DECAP_CELLS))
 $(eval $(call flow_stamp,7_handoff,$(FLOW_STAMPS)/6_final.hash flow/handoff.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) \
     $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER),$(FINAL_VARS) $(CORNER_VARS) RC_CORNER_SCALES))
 

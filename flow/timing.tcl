@@ -386,3 +386,137 @@ proc read_extracted {odb spef} {
         read_spef -corner $corner $scaled
     }
 }
+
+# ----------------------------------------------------------------------------
+# Register tree balance
+# ----------------------------------------------------------------------------
+
+# Earliest and latest slow-corner arrival at the register clock pins below
+# each net of a tree, through buffers and clock gates; SRAM pins are left out
+proc subtree_ranges {net} {
+    set low  ""
+    set high ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set name [$master getName]
+        if {[string match sg13g2_buf_* $name] || [string match sg13g2_slgcp_* $name]} {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output eq "NULL"} continue
+            lassign [subtree_ranges $output] child_low child_high
+            if {$child_low eq ""} continue
+            dict set ::tree_range $inst [list $child_low $child_high]
+            set times [list $child_low $child_high]
+        } else {
+            set time  [dict get $::tree_times "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set times [list $time $time]
+        }
+        foreach time $times {
+            if {$low eq ""  || $time < $low}  { set low $time }
+            if {$high eq "" || $time > $high} { set high $time }
+        }
+    }
+    list $low $high
+}
+
+# Delay chains in front of the highest tree buffers or clock gates whose
+# whole subtree arrives before low and still ends before high once delayed
+proc plan_tree_delays {net low high} {
+    set plan {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin  "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $::tree_range $inst]} {
+            lassign [dict get $::tree_range $inst] child_low child_high
+        } elseif {[dict exists $::tree_times $pin]} {
+            # A register that the tree builder hung on a trunk net
+            set child_low  [dict get $::tree_times $pin]
+            set child_high $child_low
+        } else {
+            continue
+        }
+        if {$child_low >= $low} continue
+        set shift [expr {min($low - $child_low, $high - $child_high)}]
+        if {$shift >= 0.75 * $::env(TREE_BALANCE_STAGE)} {
+            lappend plan [list $inst $shift]
+        } elseif {[dict exists $::tree_range $inst]} {
+            lappend plan {*}[plan_tree_delays [[$inst getFirstOutput] getNet] $low $high]
+        }
+    }
+    return $plan
+}
+
+# Window of width below the given percentile of the core_clk register
+# arrivals (ns)
+proc tree_window {percentile width} {
+    set root  [[[ord::get_db_block] findBTerm core_clk] getNet]
+    set times [lsort -real [dict values [subtree_ranges_leaves $root]]]
+    set high  [lindex $times [expr {int($percentile / 100.0 * ([llength $times] - 1))}]]
+    list [expr {$high - $width}] $high
+}
+
+# Delay chains that bring the early subtrees of core_clk into a window
+proc plan_core_balance {low high} {
+    set root [[[ord::get_db_block] findBTerm core_clk] getNet]
+    set ::tree_range [dict create]
+    set ::tree_times [subtree_ranges_leaves $root]
+    set times [lsort -real [dict values $::tree_times]]
+    subtree_ranges $root
+    set plan [plan_tree_delays $root $low $high]
+    puts [format "Tree balance: %d register pins %.3f to %.3f ns, window %.3f to %.3f ns, %d chains" \
+        [llength $times] [lindex $times 0] [lindex $times end] $low $high [llength $plan]]
+    return $plan
+}
+
+# Each entry lengthens the chain in front of a tree buffer or clock gate by
+# whole TREE_BALANCE_CELL stages
+proc apply_core_balance {plan} {
+    set block [ord::get_db_block]
+    foreach entry $plan {
+        lassign $entry inst shift
+        set prefix tree_delay_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+        for {set count 0} {[$block findInst ${prefix}_$count] ne "NULL"} {incr count} {}
+        set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]}}] 0]
+        set_delay_chain $input $prefix [expr {$count + max(1, int($shift / $::env(TREE_BALANCE_STAGE) + 0.25))}] \
+            $::env(TREE_BALANCE_CELL)
+    }
+}
+
+# Brings the core_clk register arrivals into a window of TREE_BALANCE_WINDOW
+# below the TREE_BALANCE_PERCENTILE of them, set once on the tree as built.
+# Early subtrees are delayed as high in the tree as possible, so that the
+# fewest cells are added.
+proc balance_core_tree {} {
+    lassign [tree_window $::env(TREE_BALANCE_PERCENTILE) $::env(TREE_BALANCE_WINDOW)] low high
+    for {set round 0} {$round < 5} {incr round} {
+        set plan [plan_core_balance $low $high]
+        if {![llength $plan]} break
+        apply_core_balance $plan
+    }
+}
+
+# Late arrival at every register clock pin of a tree, as the own clock report
+# reads it
+proc subtree_ranges_leaves {net} {
+    set times [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set name [$master getName]
+        if {[string match sg13g2_buf_* $name] || [string match sg13g2_slgcp_* $name]} {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output ne "NULL"} {
+                set times [dict merge $times [subtree_ranges_leaves $output]]
+            }
+        } else {
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            dict set times $pin [get_property [get_pins $pin] arrival_max_rise]
+        }
+    }
+    return $times
+}

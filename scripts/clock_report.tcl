@@ -31,6 +31,7 @@ set sdc         [setting FUNC_SDC constraints/func.sdc]
 set clocks      {core_clk reg_clk}
 set static_pins {scan_en test_mode}
 set sram_early  {0.3 0.5}
+set skew_bound  [setting CLOCK_SKEW_BOUND 0.5]
 set port_groups {branch* soft_* host_* axi_*}
 
 # ----------------------------------------------------------------------------
@@ -223,13 +224,18 @@ proc stats {pins {reference ""}} {
     list [llength $times] $low $high $mean [expr {$high - $low}] [expr {max($high - $reference, $reference - $low)}]
 }
 
-# Every clock sink of each clock, whose mean arrival the port budgets use
+# Every register clock pin of each clock, whose mean arrival the port
+# budgets use; the clock gates' own pins are kept apart
 foreach clock $clocks {
     set sinks($clock) {}
+    set gates($clock) {}
 }
 foreach pin [all_registers -clock_pins] {
     set clock [clock_of $pin]
-    if {[info exists sinks($clock)]} {
+    if {![info exists sinks($clock)]} continue
+    if {[string match sg13g2_*lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend gates($clock) $pin
+    } else {
         lappend sinks($clock) $pin
     }
 }
@@ -244,8 +250,17 @@ foreach clock $clocks {
         continue
     }
     set clock_mean($clock) [lindex [stats $sinks($clock)] 3]
-    puts [format $row "$clock sinks" {*}[stats $sinks($clock)]]
+    puts [format $row "$clock registers" {*}[stats $sinks($clock)]]
     puts [format $row "$clock port registers" {*}[stats $group($clock) $clock_mean($clock)]]
+    if {[llength $gates($clock)]} {
+        puts [format $row "$clock clock gate pins" {*}[stats $gates($clock) $clock_mean($clock)]]
+    }
+
+    # Global skew of the registers, bound at the slow corner
+    set spread [lindex [stats $sinks($clock)] 4]
+    if {$corner eq "slow" && $spread > $skew_bound} {
+        lappend problems [format "%s global skew %.3f ns over the bound of %.3f ns" $clock $spread $skew_bound]
+    }
 }
 if {[llength $sram_pins] != 13} {
     lappend problems "[llength $sram_pins] SRAM clock pins found, 13 expected"
@@ -285,7 +300,8 @@ if {$handoff ne ""} {
     puts $report "sign-off run  [setting CLOCK_RUN build/signoff/machakos_div]"
     puts $report ""
     puts $report "Arrivals are the latest rising clock edge at each pin, with the SDC's derates and the flow's"
-    puts $report "extraction (ns). Global skew is the spread over every register clock pin of a tree. Local skew"
+    puts $report "extraction (ns). Global skew is the spread over every register clock pin of a tree, the clock"
+    puts $report "gates' own pins and the SRAM clock pins left out. Local skew"
     puts $report "is the worst pair of timed registers in the timer's skew report, launch latency less capture"
     puts $report "latency with the reconvergence credit and without the uncertainty."
     puts $report ""
@@ -298,6 +314,16 @@ if {$handoff ne ""} {
         lassign [stats $sinks($clock)] count low high mean spread
         puts $report [format "%-10s %6d %7.3f %7.3f %7.3f %7.3f %9.3f %9.3f" $clock $count $low $high $mean $spread \
                           [lindex $local($clock,setup) 0] [lindex $local($clock,hold) 0]]
+    }
+    puts $report ""
+    puts $report "Table 1a gives the clock gates' own clock pins, which lead their registers by their subtree."
+    puts $report ""
+    puts $report [format "%-46s %8s %8s" "clock gate" arrival lead]
+    foreach clock $clocks {
+        foreach pin $gates($clock) {
+            puts $report [format "%-46s %8.3f %8.3f" [get_full_name [get_cells -of_objects $pin]] [arrival $pin] \
+                              [expr {$clock_mean($clock) - [arrival $pin]}]]
+        }
     }
     puts $report ""
     puts $report "Table 2 gives the register pair behind each local skew."
