@@ -168,3 +168,69 @@ same columns. The runs are those of ``runs/``.
                     that the full route had left no room
                     for.
    =====  ========  ========================================  ============================================  ==================================
+
+The power plan of release 1.1 (specification sections 4.3, 7.2.1 and 8) was
+reviewed in the same way before its RTL changes, against the requirements
+and the specification alone. Table 3 lists its faults.
+
+.. table:: 3 Review of the release 1.1 power plan
+
+   =====  ========  ========================================  ============================================  ==================================
+   ID     Severity  Failing case                              Fix or reason for none                        Covering test or run
+   =====  ========  ========================================  ============================================  ==================================
+   DR-21  high      The SRAM clock lead is held against the   The capture registers of every SRAM stay on   Sign-off setup at the slow corner
+                    mean of all registers of an SRAM, but a   the free tree, so no read path passes a new   on the routed database; own clock
+                    read path depends on its own capture      gate. The tree balance of section 8.2 holds   report (SRAM leads)
+                    register. With the lead at 0.30 ns and a  every register, the capture registers among
+                    capture register 0.40 ns below that       them, within the skew window on the routed
+                    mean, run 020's binding read path         extraction.
+                    (+0.099 ns) reads -0.089 ns. A capture
+                    gate for the FFT buffers' read data, as
+                    first proposed, would hang the capture
+                    registers of four macros in two channels
+                    on one gated subtree.
+   DR-22  medium    The 0.30 ns window held only up to the    The window is set at the latest register      Own clock report on the routed
+                    99th percentile of the register           (``TREE_BALANCE_PERCENTILE`` = 100), and the  database, global skew bound 0.5 ns
+                    arrivals. The last 1% (about 70 pins)     ECO rounds balance again on each extraction   (``make clock-report``)
+                    was not bound, and chains only add        into ``ROUTED_BALANCE_WINDOW`` (0.40 ns).
+                    delay, so a late subtree at 0.40 ns       The routing allowance is taken from the
+                    above that percentile gives 0.70 ns of    first routed run of the new tree.
+                    skew before routing. The 0.20 ns for
+                    routing had no measured basis.
+   DR-23  medium    The plan credited each gated flip-flop    Table 7.2.1 takes the gain per flip-flop      Sign-off power at the typical
+                    with 4.8 uW. A closed gate saves only     from the clock pin's energy and counts the    corner in the peak window, bound
+                    the clock pin's energy, 0.0214 pJ a       balance chains. The measured sign-off power   66.0 mW
+                    cycle in the typical Liberty (2.55 uW at  of the routed database decides.
+                    119.07 MHz), so about 2,640 flip-flops
+                    closed on average save at most 6.7 mW,
+                    and the prediction was 64.8 mW, with the
+                    balance chains left out.
+   DR-24  medium    Decap packed from one end of each gap     Each gap keeps the larger of 26 sites and     ECO stage placement
+                    with 8 sites kept free leaves gaps of 15  30% of its sites free                         (``check_placement``) and its cell
+                    to 26 sites with exactly 8 free, while    (``DECAP_KEEP_SITES``), so an                 displacement in the run record
+                    the ECO adds hold cells of 9 sites,       ``sg13g2_buf_16`` fits in every gap that
+                    ``sg13g2_buf_8`` of 13 and                holds decap.
+                    ``sg13g2_buf_16`` of 25. Its cells would
+                    land far from their nets.
+   DR-25  medium    Gating all four host FIFO entries puts    Entry 0 of the host FIFO stays on the free    Sign-off clocks check (port
+                    the 32 registers behind ``host_i`` and    clock, and no new gate holds a port           registers within 0.5 ns of the
+                    ``host_q`` on a gated subtree, which the  register.                                     mean)
+                    ECO's port leaves do not reach, so the
+                    port skew bar of 0.5 ns could fail.
+   DR-26  low       Section 4.3 said every gate is open       The text states that a gate whose group       ``make xcheck`` and the locked
+                    while the core domain is in reset, but    holds a register with a reset is open during  bench's reset cases
+                    the gates of data registers without a     reset, and that groups of data registers
+                    reset (windows, reference, operands,      without a reset may stay closed.
+                    filter line) have no reset term, so a
+                    check written from the text fails.
+   DR-27  low       Section 8.3 said the crossings need no    The claim is removed. The hold cells of the   Sign-off hold in func at the fast
+                    hold buffers. The 0.35 ns hold            crossings are counted apart in the run        corner
+                    uncertainty between the clocks exceeds    record.
+                    the fast-corner clock-to-Q of 0.12 to
+                    0.20 ns, so a short crossing needs about
+                    0.2 ns of delay cells whatever the tree.
+   DR-28  low       Section 6.1 did not say whether decap     Decap and fill cells are left out of the      Own utilization check on the
+                    counts in the utilization. Counted as     utilization, because they only take sites     routed database
+                    cells, decap would raise the routed       that no logic cell needs.
+                    utilization from 53% to about 70 to 80%.
+   =====  ========  ========================================  ============================================  ==================================

@@ -401,9 +401,13 @@ Every clock gate is a ``clock_gate`` instance (``sg13g2_slgcp_1``), whose
 latch holds the enable while the clock is high. Its test enable is
 ``scan_en``, so every gate is open in ``shift``. A gate is open while its
 registers load, and while the core domain is in reset, because the registers
-behind it are reset synchronously and the reset needs a clock edge. No SRAM is
+behind it are reset synchronously and the reset needs a clock edge. A group of
+data registers without a reset may stay closed during reset. No SRAM is
 behind a gate, because a gated twiddle SRAM would lose AXI writes made while
 the FFT is idle, and the SRAM clock lead of section 8 is set on the free tree.
+The registers that capture SRAM read data and the port registers stay on the
+free tree too, so that no read path and no port passes a new gate (design
+review DR-21 and DR-25).
 
 The FFT engine, the estimator and the combiner are idle for most of a symbol,
 so each has a gate for the whole unit, open while the unit is busy or a start
@@ -434,9 +438,8 @@ of the time.
    host regenerator, filter line                 704          ``line``                           0.24
    host regenerator, results                     230          sums, filter output, power, error  0.01 to 0.25
    CORDIC stages                                 about 200    vectoring and rotation registers   0.16
-   host output                                   128          FIFO entries                       0.01
+   host output                                   96           FIFO entries 1 to 3                0.01
    delay line                                    128          SRAM write data, delayed samples   0.44
-   FFT buffers, two capture gates                2 x 256      SRAM read data capture             reads only
    domain bridge                                 157          event counters, twiddle exchange   0.03
    ============================================  ===========  =================================  ==============
 
@@ -504,7 +507,8 @@ run 001 was placed, was 2,750 x 1,830 um. All 260 signal pins sit on the south
 edge and the ten supply pins on the north edge.
 
 Utilization is standard cells and macros over the core area, measured on the
-final routed database without fill, and its target is 53%. The outline is
+final routed database without fill and decap cells, which only take sites
+that no logic cell needs, and its target is 53%. The outline is
 fixed at RTL freeze from the routed cell area of the first full pass, as
 (routed cell area + 1.61 mm²) / 0.53, with the 3:2 shape kept. From then on the
 outline and the pin order do not change. Table 6.1 gives the cell area as it
@@ -690,27 +694,34 @@ Release 1.0 took 77.96 mW in the workload's peak window at the typical corner
 (run 020): clock network 22.20 mW, flip-flops 28.29 mW, logic 11.63 mW and
 SRAMs 15.85 mW. The clock network and the registers take 65% of it, and the
 adaptive engine's 3,536 flip-flops on the free clock alone take 18.1 mW, about
-5.1 uW each, while a flip-flop behind a closed gate takes about 0.3 uW.
+5.1 uW each, while a flip-flop behind a closed gate takes about 0.3 uW. Of the
+5.1 uW, a gate saves only the clock pin's part, about 2.55 uW, because data
+that toggles costs the same behind a gate (design review DR-23).
 Release 1.1 must take at most 66.0 mW in the same window. Table 7.2.1 gives
 the changes and the gain that each is expected to bring. The gains are
-estimates from those per-flip-flop figures and from the tree's buffer counts,
-and the sign-off power of the routed database replaces them (section 11).
+estimates from the clock pin's energy in the Liberty and from OpenSTA on the
+placed database, and the sign-off power of the routed database replaces them
+(section 11).
 
 .. table:: 7.2.1 Power plan, peak window, typical corner
 
    ===============================================  ============  ==========================================
    Change                                           Gain (mW)     Basis
    ===============================================  ============  ==========================================
-   Clock gates of table 4.3 on about 3,300          about 12      (5.1 - 0.3) uW for each flip-flop, times
-   flip-flops of the free clock                                   the share of cycles its gate is closed
-   Leaf buffers behind those gates                  about 2.5     about 410 ``sg13g2_buf_4`` leaves, about
+   Clock gates of table 4.3 on about 2,700          about 5.5     2.55 uW of clock pin power for each
+   flip-flops of the free clock                                   flip-flop (0.0214 pJ a cycle, typical
+                                                                  Liberty), times the share of cycles its
+                                                                  gate is closed
+   Leaf buffers behind those gates                  about 2.2     about 340 ``sg13g2_buf_4`` leaves, about
                                                                   8 uW each while they switch
-   Trunk buffer spacing 400 um instead of 150 um    about 3       about 240 fewer ``sg13g2_buf_16``, about
-                                                                  23 uW each, less the longer wires they
-                                                                  then drive
-   No dummy loads                                   about 0.5     340 inverters on leaf nets
-   Fewer hold cells on a balanced tree              under 1       part of 1,354 delay cells
-   Predicted peak power                             about 60      77.96 less the gains above
+   Tree of section 8.1 (trunk buffers 400 um        about 6.3     OpenSTA clock power at the typical corner
+   apart, no dummy loads, balance chains)                         on release 1.0's placement after the
+                                                                  tree: 24.3 mW with the release 1.0
+                                                                  settings (483 ``sg13g2_buf_16``, 341
+                                                                  dummy inverters), 18.0 mW with these
+                                                                  (251 ``sg13g2_buf_16``, 30 balance cells)
+   Fewer hold cells on a balanced tree              not counted   part of 1,354 delay cells
+   Predicted peak power                             about 64      77.96 less the gains above
    ===============================================  ============  ==========================================
 
 Decap cells fill the free sites of the rows ahead of plain fill cells, placed
@@ -851,7 +862,9 @@ and the 19-buffer tree spread by 0.83 ns already on placement parasitics.
 
 The ``reg_clk`` tree, with 201 sinks, is far shallower than the core tree, so
 a chain of buffers ahead of its root brings its mean register arrival to that
-of ``core_clk``, and the paths between the domains need no hold buffers.
+of ``core_clk``. The paths between the domains still need hold cells,
+because the 0.35 ns hold uncertainty between the clocks exceeds the
+fast-corner clock-to-output of a flip-flop.
 
 The tree builder would give the 13 SRAMs a tree of their own, balanced against
 nothing, so their clock pins are hung on the register tree instead. The north
