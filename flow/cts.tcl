@@ -69,26 +69,27 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
 }
 
 # ----------------------------------------------------------------------------
-# Register clock insertion delay
-# ----------------------------------------------------------------------------
-
-# The two clocks come from one source and every crossing is timed as a
-# synchronous path, but the register clock tree is far shallower than the
-# core tree. A chain of buffers at the reg_clk pin brings its mean register
-# arrival to that of core_clk, so that crossings need no hold buffers.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-balance_reg_clk [dict get $pin_sites reg_clk]
-
-# ----------------------------------------------------------------------------
 # Register tree balance
 # ----------------------------------------------------------------------------
 
 # The tree builder balances the gated subtrees against the free ones only
 # coarsely, and the trunk to the far end of channel A arrives late. Early
 # subtrees are delayed into the window of the skew budget.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 balance_core_tree
+
+# ----------------------------------------------------------------------------
+# Register clock insertion delay
+# ----------------------------------------------------------------------------
+
+# The two clocks come from one source and every crossing is timed as a
+# synchronous path, but the register clock tree is far shallower than the
+# core tree. A chain of buffers at the reg_clk pin brings its mean register
+# arrival to that of core_clk once that tree is balanced, so that the
+# crossings see no skew between the two means.
+balance_reg_clk [dict get $pin_sites reg_clk]
 
 # ----------------------------------------------------------------------------
 # Trunk rule
