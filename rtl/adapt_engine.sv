@@ -8,6 +8,7 @@ module adapt_engine #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pair_valid,
   input  logic [31:0] pair_x0,
   input  logic [31:0] pair_x1,
@@ -720,6 +721,7 @@ module adapt_engine #(
   host_regen u_host_regen (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .restart     (restart),
     .slot_start  (slot_begin),
     .cma_adapt   (slot_cma_adapt),

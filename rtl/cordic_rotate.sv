@@ -6,6 +6,7 @@
 module cordic_rotate (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic        [15:0] phase,
   output logic               done,
@@ -74,7 +75,20 @@ module cordic_rotate (
   // Phases of a quarter turn or more from zero start from the negative axis
   assign half_turn = phase[15] ^ phase[14];
 
-  always_ff @(posedge clk) begin
+  // Datapath clock
+  logic data_enable;
+  logic data_clk;
+
+  assign data_enable = !rst_n || start || running;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (!rst_n) begin
       out_i <= '0;
       out_q <= '0;
@@ -87,7 +101,7 @@ module cordic_rotate (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (start) begin
       angle <= signed'({phase[15] ^ half_turn, phase[14:0]});
     end else if (running) begin

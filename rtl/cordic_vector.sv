@@ -8,6 +8,7 @@ module cordic_vector #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic signed [WIDTH-1:0] in_i,
   input  logic signed [WIDTH-1:0] in_q,
@@ -61,6 +62,22 @@ module cordic_vector #(
   end
 
   // ---------------------------------------------------------------------------
+  // Datapath clock
+  // ---------------------------------------------------------------------------
+
+  logic data_enable;
+  logic data_clk;
+
+  assign data_enable = !rst_n || start || (stage != 4'd0) || iterating;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Input and magnitude
   // ---------------------------------------------------------------------------
 
@@ -70,7 +87,7 @@ module cordic_vector #(
   logic        [WIDTH-1:0] magnitude_q;
   logic        [WIDTH-1:0] magnitude;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (start) begin
       sample_i <= in_i;
       sample_q <= in_q;
@@ -81,7 +98,7 @@ module cordic_vector #(
   assign magnitude_i = sample_i[WIDTH-1] ? WIDTH'(-sample_i) : WIDTH'(sample_i);
   assign magnitude_q = sample_q[WIDTH-1] ? WIDTH'(-sample_q) : WIDTH'(sample_q);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (stage[0]) begin
       magnitude <= magnitude_i | magnitude_q;
     end
@@ -113,7 +130,7 @@ module cordic_vector #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (stage[1]) begin
       shift   <= leading_index;
       is_zero <= (magnitude == '0);
@@ -170,7 +187,7 @@ module cordic_vector #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (stage[3]) begin
       if (sample_i[WIDTH-1]) begin
         x     <= -scaled_i;
@@ -192,7 +209,7 @@ module cordic_vector #(
   // Result
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (last) begin

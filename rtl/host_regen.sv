@@ -6,6 +6,7 @@
 module host_regen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        slot_start,
   input  logic        cma_adapt,
@@ -67,6 +68,7 @@ module host_regen (
   logic        rotate_done;
   logic        y_pending;
   logic [31:0] y_hold;
+  logic        result_clk;
 
   assign partial_done = (state == PARTIAL) && second_part && (turn == 5'(LINE - 1));
   assign final_start  = (state == WAIT_Y) && y_pending;
@@ -146,7 +148,7 @@ module host_regen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (y_valid) begin
       y_hold <= y;
     end
@@ -162,7 +164,20 @@ module host_regen (
 
   assign turn_step = (state == PARTIAL) && second_part;
 
-  always_ff @(posedge clk) begin
+  // Line clock, open only when the line turns
+  logic line_enable;
+  logic line_clk;
+
+  assign line_enable = turn_step || final_start;
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_enable),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     if (turn_step || final_start) begin
       line[0] <= final_start ? y_hold : line[LINE-1];
       for (int j = 1; j < LINE; j++) begin
@@ -304,13 +319,30 @@ module host_regen (
   end
 
   // ---------------------------------------------------------------------------
+  // Result clock
+  // ---------------------------------------------------------------------------
+
+  // Open in every cycle in which y_hold, a sum, the power, the error, the
+  // filtered host or g loads
+  logic result_enable;
+
+  assign result_enable = !rst_n || restart || slot_start || y_valid || product_valid || sums_ready || rotate_done;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Filter sums
   // ---------------------------------------------------------------------------
 
   logic signed [33:0] sum_i;
   logic signed [33:0] sum_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (slot_start) begin
       sum_i <= '0;
       sum_q <= '0;
@@ -339,7 +371,7 @@ module host_regen (
     return 16'(value);
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (state == DRAIN && sums_ready) begin
       filtered_i <= saturate(rounded_i);
       filtered_q <= saturate(rounded_q);
@@ -362,7 +394,7 @@ module host_regen (
   assign error_rounded = 20'(product >>> 15) + 20'(product[14]);
   assign error_part    = cma_adapt ? saturate(error_rounded) : 16'sd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (product_valid && product_tag == POWER_I) begin
       power <= product + power_offset;
     end else if (product_valid && product_tag == POWER_Q) begin
@@ -370,7 +402,7 @@ module host_regen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (!rst_n || restart) begin
       error <= '0;
     end else if (product_valid && product_tag == ERROR_I) begin
@@ -391,26 +423,28 @@ module host_regen (
   cordic_vector #(
     .WIDTH (16)
   ) u_cordic_vector (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (vector_start),
-    .in_i  (filtered_i),
-    .in_q  (filtered_q),
-    .done  (vector_done),
-    .phase (phase)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (vector_start),
+    .in_i    (filtered_i),
+    .in_q    (filtered_q),
+    .done    (vector_done),
+    .phase   (phase)
   );
 
   cordic_rotate u_cordic_rotate (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (rotate_start),
-    .phase (phase),
-    .done  (rotate_done),
-    .out_i (regenerated_i),
-    .out_q (regenerated_q)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (rotate_start),
+    .phase   (phase),
+    .done    (rotate_done),
+    .out_i   (regenerated_i),
+    .out_q   (regenerated_q)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (!rst_n || restart) begin
       g <= '0;
     end else if (state == ROTATE && rotate_done) begin

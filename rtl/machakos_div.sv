@@ -312,6 +312,7 @@ module machakos_div (
   adapt_engine u_adapt_engine (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .pair_valid        (pair_valid),
     .pair_x0           (pair_x0),
     .pair_x1           (pair_x1),
