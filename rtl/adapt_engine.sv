@@ -110,26 +110,6 @@ module adapt_engine #(
     end
   end
 
-  // Settings and framing of this slot
-  logic        slot_cma_adapt;
-  logic        slot_canc_adapt;
-  logic [4:0]  slot_cma_shift;
-  logic [4:0]  slot_canc_shift;
-  logic [15:0] slot_modulus;
-  logic        slot_store;
-
-  always_ff @(posedge clk) begin
-    if (slot_begin) begin
-      slot_cma_adapt    <= cma_adapt;
-      slot_canc_adapt   <= canc_adapt;
-      slot_cma_shift    <= cma_shift;
-      slot_canc_shift   <= canc_shift;
-      slot_modulus      <= cma_modulus;
-      slot_store        <= pair_store;
-      residual_position <= pair_position;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Tap issue
   // ---------------------------------------------------------------------------
@@ -209,6 +189,43 @@ module adapt_engine #(
   assign at_first  = {stage_first, issue_first};
   assign at_last   = {stage_last, issue_last};
 
+  // Clock of the slot settings and results, open in the cycles that load them
+  logic result_enable;
+  logic result_clk;
+
+  assign result_enable = clear
+                      || slot_begin
+                      || (at_valid[14] && at_last[14])
+                      || (at_valid[15] && at_last[15])
+                      || (at_valid[16] && at_last[16] && !at_beam[16]);
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  // Settings and framing of this slot
+  logic        slot_cma_adapt;
+  logic        slot_canc_adapt;
+  logic [4:0]  slot_cma_shift;
+  logic [4:0]  slot_canc_shift;
+  logic [15:0] slot_modulus;
+  logic        slot_store;
+
+  always_ff @(posedge result_clk) begin
+    if (slot_begin) begin
+      slot_cma_adapt    <= cma_adapt;
+      slot_canc_adapt   <= canc_adapt;
+      slot_cma_shift    <= cma_shift;
+      slot_canc_shift   <= canc_shift;
+      slot_modulus      <= cma_modulus;
+      slot_store        <= pair_store;
+      residual_position <= pair_position;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Sample windows
   // ---------------------------------------------------------------------------
@@ -230,7 +247,30 @@ module adapt_engine #(
   assign turn1          = issue && issue_group[1];
   assign turn_reference = issue && (issue_group[2] || issue_group[3]);
 
-  always_ff @(posedge clk) begin
+  // Window clocks
+  logic window_enable;
+  logic window_clk;
+  logic reference_enable;
+  logic reference_clk;
+
+  assign window_enable    = slot_begin || turn0 || turn1;
+  assign reference_enable = slot_begin_late || turn_reference;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (reference_enable),
+    .test_enable (scan_en),
+    .gated_clk   (reference_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (slot_begin) begin
       window0[0] <= pair_x0;
     end else if (turn0) begin
@@ -241,7 +281,7 @@ module adapt_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (slot_begin) begin
       window1[0] <= pair_x1;
     end else if (turn1) begin
@@ -252,7 +292,7 @@ module adapt_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reference_clk) begin
     if (slot_begin_late || turn_reference) begin
       reference[0] <= slot_begin_late ? regenerated : reference[1];
       for (int k = 1; k < TAPS; k++) begin
@@ -291,13 +331,26 @@ module adapt_engine #(
   assign tap_sample  = head_live ? head : 32'd0;
   assign next_sample = next_live ? next : 32'd0;
 
+  // Operand clock, open in the even stages of a tap
+  logic operand_enable;
+  logic operand_clk;
+
+  assign operand_enable = at_valid[0] || at_valid[2] || at_valid[4] || at_valid[6] || at_valid[8];
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
   // The tap sample waits eight cycles for the new weight
   logic [31:0] tap_delay0;
   logic [31:0] tap_delay1;
   logic [31:0] tap_delay2;
   logic [31:0] tap_delay3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (at_valid[0]) begin
       tap_delay0 <= tap_sample;
     end
@@ -375,7 +428,7 @@ module adapt_engine #(
 
   // Cycle 0: (err.i, err.q) against (next.i, next.q); cycle 1: (err.q, -err.i),
   // so that both parts of u are sums.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (at_valid[0]) begin
       update_b1 <= signed'(next_sample[31:16]);
       update_b2 <= signed'(next_sample[15:0]);
@@ -433,11 +486,14 @@ module adapt_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (at_valid[4]) begin
       step_i  <= step_value;
       carry_i <= step_carry;
     end
+  end
+
+  always_ff @(posedge clk) begin
     step_q  <= step_value;
     carry_q <= step_carry;
   end
@@ -562,7 +618,7 @@ module adapt_engine #(
 
   // Cycle 8: (W.i, -W.q) against (x.i, x.q); cycle 9: (W.q, W.i) against them,
   // so that both parts are sums.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (at_valid[8]) begin
       filter_b1 <= signed'(tap_delay3[31:16]);
       filter_b2 <= signed'(tap_delay3[15:0]);
@@ -645,7 +701,7 @@ module adapt_engine #(
     return 16'(value);
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (at_valid[14] && at_last[14]) begin
       result_i <= saturate16(rounded_i);
     end
@@ -694,7 +750,7 @@ module adapt_engine #(
     return 16'(value);
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (clear) begin
       residual0_i <= '0;
       residual0_q <= '0;
