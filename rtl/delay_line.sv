@@ -6,6 +6,7 @@
 module delay_line (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [31:0] x0,
   input  logic [31:0] x1,
@@ -99,20 +100,19 @@ module delay_line (
   logic [31:0] ram_read1;
   logic [31:0] delayed0;
   logic [31:0] delayed1;
+  logic        read_done;
+  logic        data_enable;
+  logic        data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_enable  <= 1'b0;
       ram_write   <= 1'b0;
       ram_address <= '0;
-      ram_data0   <= '0;
-      ram_data1   <= '0;
     end else if (accept) begin
       ram_enable  <= 1'b1;
       ram_write   <= 1'b1;
       ram_address <= write_pointer;
-      ram_data0   <= x0;
-      ram_data1   <= x1;
     end else if (step[0]) begin
       ram_enable  <= 1'b1;
       ram_write   <= 1'b0;
@@ -143,7 +143,32 @@ module delay_line (
     .read_data  (ram_read1)
   );
 
+  // Data clock. The macros change their outputs only on a read, so the
+  // captured words need a clock edge only in the cycle after one.
   always_ff @(posedge clk) begin
+    read_done <= ram_enable && !ram_write;
+  end
+
+  assign data_enable = !rst_n || accept || read_done;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      ram_data0 <= '0;
+      ram_data1 <= '0;
+    end else if (accept) begin
+      ram_data0 <= x0;
+      ram_data1 <= x1;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
     delayed0 <= ram_read0;
     delayed1 <= ram_read1;
   end

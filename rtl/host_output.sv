@@ -6,6 +6,7 @@
 module host_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        host_push,
   input  logic [31:0] host_sample,
   input  logic        host_ready,
@@ -52,7 +53,20 @@ module host_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Entry clock. A pop needs occupied[0], which keeps host_ready off the enable.
+  logic entry_enable;
+  logic entry_clk;
+
+  assign entry_enable = host_push || occupied[0];
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int k = 0; k < ENTRIES; k++) begin
       if (placed[k]) begin
         entry[k] <= host_sample;

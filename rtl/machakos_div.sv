@@ -292,6 +292,7 @@ module machakos_div (
   delay_line u_delay_line (
     .clk      (core_clk),
     .rst_n    (core_reset_n),
+    .scan_en  (scan_en),
     .push     (pair_valid),
     .x0       (pair_x0),
     .x1       (pair_x1),
@@ -338,6 +339,7 @@ module machakos_div (
   host_output u_host_output (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .host_push   (host_push),
     .host_sample (host_sample),
     .host_ready  (host_ready),
