@@ -6,6 +6,7 @@
 module fft_buffers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Fill side
   input  logic        residual_valid,
@@ -324,8 +325,50 @@ module fft_buffers (
   logic [1:0][1:0]  read_select_delay2;
   logic [1:0][63:0] return_data;
 
+  // Capture clocks, one for the four macros of each branch. A macro output
+  // changes only at a read, so its capture needs a clock edge only in the
+  // cycle after one. The fill bank is only written.
+  logic [7:0] macro_read;
+  logic [1:0] read_done;
+  logic [1:0] capture_enable;
+  logic [1:0] capture_clk;
+
+  assign macro_read = macro_enable & ~macro_write;
+
   always_ff @(posedge clk) begin
-    capture <= macro_rdata;
+    read_done[0] <= macro_read[0] | macro_read[1] | macro_read[4] | macro_read[5];
+    read_done[1] <= macro_read[2] | macro_read[3] | macro_read[6] | macro_read[7];
+  end
+
+  assign capture_enable[0] = read_done[0] | !rst_n;
+  assign capture_enable[1] = read_done[1] | !rst_n;
+
+  clock_gate u_capture_gate0 (
+    .clk         (clk),
+    .enable      (capture_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk[0])
+  );
+
+  clock_gate u_capture_gate1 (
+    .clk         (clk),
+    .enable      (capture_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk[1])
+  );
+
+  always_ff @(posedge capture_clk[0]) begin
+    capture[0] <= macro_rdata[0];
+    capture[1] <= macro_rdata[1];
+    capture[4] <= macro_rdata[4];
+    capture[5] <= macro_rdata[5];
+  end
+
+  always_ff @(posedge capture_clk[1]) begin
+    capture[2] <= macro_rdata[2];
+    capture[3] <= macro_rdata[3];
+    capture[6] <= macro_rdata[6];
+    capture[7] <= macro_rdata[7];
   end
 
   always_ff @(posedge clk) begin

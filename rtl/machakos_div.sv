@@ -408,6 +408,7 @@ module machakos_div (
   fft_buffers u_fft_buffers (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .residual_valid    (residual_valid),
     .residual_position (residual_position),
     .residual0         (residual0),
