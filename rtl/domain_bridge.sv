@@ -6,6 +6,7 @@
 module domain_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Settings from the register domain
   input  logic        reg_cma_adapt,
@@ -128,11 +129,39 @@ module domain_bridge (
   assign clear_now = clear_level & ~clear_seen;
 
   // ===========================================================================
+  // Event clock
+  // ===========================================================================
+
+  // Open in every cycle in which a counter or the twiddle exchange can load.
+  // The clear and twiddle request terms come from reg_clk registers and are
+  // timed to the gate in one core_clk period, as they are to the registers.
+  logic event_enable;
+  logic event_clk;
+
+  assign event_enable = !rst_n
+                     || (clear_now != 4'd0)
+                     || window_done
+                     || window_restart
+                     || host_drop
+                     || soft_truncated
+                     || soft_dropped
+                     || twiddle_request
+                     || reg_twiddle_done
+                     || reg_twiddle_request;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_enable),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  // ===========================================================================
   // Event counters
   // ===========================================================================
 
   // A clear keeps an event of the same cycle, so no event is lost
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       windows_count <= '0;
     end else if (clear_now[0]) begin
@@ -142,7 +171,7 @@ module domain_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       restarts_count <= '0;
     end else if (clear_now[1]) begin
@@ -152,7 +181,7 @@ module domain_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       host_drops_count <= '0;
     end else if (clear_now[2]) begin
@@ -162,7 +191,7 @@ module domain_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       soft_truncated_count <= '0;
     end else if (clear_now[3]) begin
@@ -172,7 +201,7 @@ module domain_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       soft_dropped_count <= '0;
     end else if (clear_now[3]) begin
@@ -226,7 +255,7 @@ module domain_bridge (
   // copied into core registers before they reach the FFT engine, so that a
   // register reset in mid-access cannot change the SRAM pins. Done is held
   // until the register side drops its request.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       twiddle_request   <= 1'b0;
       twiddle_write     <= 1'b0;

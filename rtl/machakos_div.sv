@@ -190,6 +190,7 @@ module machakos_div (
   domain_bridge u_domain_bridge (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .scan_en                (scan_en),
     .reg_cma_adapt        (reg_cma_adapt),
     .reg_canc_adapt       (reg_canc_adapt),
     .reg_cma_shift        (reg_cma_shift),
