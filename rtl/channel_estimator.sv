@@ -450,23 +450,25 @@ module channel_estimator
   cordic_vector #(
     .WIDTH (38)
   ) u_cordic_vector (
-    .clk    (gated_clk),
-    .rst_n  (rst_n),
-    .start  (vector_start),
-    .in_i   (accumulator0),
-    .in_q   (accumulator1),
-    .done   (vector_done),
-    .phase  (vector_phase)
+    .clk     (gated_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (vector_start),
+    .in_i    (accumulator0),
+    .in_q    (accumulator1),
+    .done    (vector_done),
+    .phase   (vector_phase)
   );
 
   cordic_rotate u_cordic_rotate (
-    .clk    (gated_clk),
-    .rst_n  (rst_n),
-    .start  (rotate_start),
-    .phase  (phase),
-    .done   (rotate_done),
-    .out_i  (rotate_i),
-    .out_q  (rotate_q)
+    .clk     (gated_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (rotate_start),
+    .phase   (phase),
+    .done    (rotate_done),
+    .out_i   (rotate_i),
+    .out_q   (rotate_q)
   );
 
   // ===========================================================================
