@@ -137,6 +137,8 @@ def parse_registers(lines):
     while index < len(lines):
         match = ALWAYS.match(lines[index])
         if not match:
+            if lines[index].lstrip().startswith("always"):
+                fail(f"unexpected process form: {lines[index].strip()}")
             index += 1
             continue
         clock = match.group(1)
