@@ -160,8 +160,8 @@ cycles after the pin changes, and the clock must run while the reset pin is
 low, for at least four cycles. In scan modes
 (``test_mode`` = 1) the reset pin reaches the registers directly.
 
-The clock gates of the FFT engine, channel estimator and combiner are open
-while their domain is in reset.
+Every clock gate whose registers have a synchronous reset is open while the
+core domain is in reset.
 
 3.1 Reset of one domain
 -----------------------

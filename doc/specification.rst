@@ -345,7 +345,7 @@ Table 4.1 lists them.
    ============  ===========  ===============  =============================================
    Port          Period (ns)  Frequency (MHz)  Clocks
    ============  ===========  ===============  =============================================
-   ``core_clk``  8.398        119.07           datapath, the 13 SRAMs, the three clock gates
+   ``core_clk``  8.398        119.07           datapath, the 13 SRAMs, the clock gates
    ``reg_clk``   16.796       59.535           AXI4-Lite slave and register file
    ============  ===========  ===============  =============================================
 
@@ -397,12 +397,53 @@ section 3.1.
 4.3 Clock gates
 ---------------
 
-The FFT engine, the estimator and the combiner are idle for most of a symbol,
-so each has a clock gate, instantiated through ``clock_gate``
-(``u_fft_engine.u_clock_gate``, ``u_channel_estimator.u_clock_gate``,
-``u_mrc_combiner.u_clock_gate``). A gate is open while its unit is busy, while
-a start is pending and while the core domain is in reset. Its test enable is
-``scan_en``. The SRAMs and the twiddle access logic are on the ungated clock.
+Every clock gate is a ``clock_gate`` instance with ``scan_en`` on its test
+enable. The FFT engine, the estimator and the combiner are idle for most of a
+symbol, so each has a gate on the whole unit (``u_fft_engine.u_clock_gate``,
+``u_channel_estimator.u_clock_gate``, ``u_mrc_combiner.u_clock_gate``), open
+while the unit is busy, while a start is pending and while the core domain is
+in reset.
+
+The other gates each clock a group of registers whose load enables are
+mostly low while the adaptive loops run. A gate is open in every cycle in
+which a register of its group can load, so each register takes exactly the
+values that it would take on the free clock. A group with a synchronous reset
+has the reset in its gate's enable. Where a group copies SRAM read data in
+every cycle, its gate opens in the cycle after a read of that SRAM, because
+the macro output changes only on a read. Table 4.2 lists these gates with the
+flip-flops behind each in the synthesized netlist.
+
+.. table:: 4.2 Register group clock gates
+
+   ==============================================  ==========================================  ====  ==========================================
+   Instance                                        Registers                                   FFs   Open when
+   ==============================================  ==========================================  ====  ==========================================
+   ``u_adapt_engine.u_window_gate``                ``window0``, ``window1``                    576   slot start, beamformer tap issue
+   ``u_adapt_engine.u_reference_gate``             ``reference``                               288   cycle after slot start, canceller tap
+                                                                                                     issue
+   ``u_adapt_engine.u_operand_gate``               tap sample delay, update and filter         227   tap stages 0, 2, 4, 6 and 8
+                                                   operands, ``step_i``
+   ``u_adapt_engine.u_result_gate``                slot settings, results, residuals           136   reset, restart, slot start, result and
+                                                                                                     fit stages
+   ``u_adapt_engine.u_host_regen.u_line_gate``     host filter line                            704   line turn, arrival of y(n)
+   ``u_adapt_engine.u_host_regen.u_result_gate``   ``y_hold``, sums, power, error, filtered    230   reset, restart, slot start, y(n), product
+                                                   host, ``g``                                       valid, sums ready, rotation done
+   ``u_cordic_vector.u_data_gate``                 CORDIC vectoring datapath                   119   reset, start, stages 1 to 4, iterations
+   ``u_cordic_rotate.u_data_gate``                 CORDIC rotation datapath                    48    reset, start, iterations
+   ``u_host_output.u_entry_gate``                  host FIFO entries                           128   host push, FIFO head occupied
+   ``u_delay_line.u_data_gate``                    SRAM write data, delayed samples            128   reset, pair accepted, cycle after a read
+   ``u_fft_buffers.u_capture_gate0`` and ``1``     SRAM read captures of branch 0 and 1        256   reset, cycle after a read of a macro of
+                                                                                                     that branch
+   ``u_domain_bridge.u_event_gate``                event counters, twiddle exchange            159   reset, counter clear, event, twiddle
+                                                                                                     handshake
+   ==============================================  ==========================================  ====  ==========================================
+
+The CORDIC gates are inside ``cordic_vector`` and ``cordic_rotate``, so the
+host regenerator has one of each and the estimator another, behind its own
+gate (187 and 48 flip-flops there). Their enables come from the CORDIC's own
+state, because a restart resets the host regenerator but not its CORDICs. The
+SRAMs, their address and enable registers, the settings copies and the
+multiplier pipelines of the adaptive engine stay on the ungated clock.
 
 5 Modes and scan
 ================
@@ -420,8 +461,8 @@ Two modes are signed off. Table 5.1 gives the control inputs and clocks of each.
 
 Every flip-flop is a scan flip-flop. The flow replaces each flip-flop of the
 synthesized netlist by its scan twin, so the block holds 7,209
-``sg13g2_sdfrbpq_1``. ``scan_en`` drives the test enable of the three clock
-gates, and ``test_mode`` bypasses the two reset synchronizers. The chains are
+``sg13g2_sdfrbpq_1``. ``scan_en`` drives the test enable of every clock
+gate, and ``test_mode`` bypasses the two reset synchronizers. The chains are
 stitched by location after global placement. In the RTL ``scan_out`` is tied
 to 0 and ``scan_in`` is unused. Table 5.2 lists the chains as stitched on the
 placed database.
@@ -708,7 +749,7 @@ Each clock tree is rooted at its pin on the south edge (``core_clk`` in group
 from the pin to the first buffer of each tree is routed at twice the default
 width and twice the default spacing on every layer. Leaves take at most eight
 sinks, the kit's fanout limit. The ``core_clk`` tree drives every core
-register and the three clock gates. The ``reg_clk`` tree, with 201 sinks, is
+register and the clock gates. The ``reg_clk`` tree, with 201 sinks, is
 far shallower than the core tree, so a chain of buffers ahead of its root
 brings its mean register arrival to that of ``core_clk``, and the paths
 between the domains need no hold buffers.
