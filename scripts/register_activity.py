@@ -332,13 +332,15 @@ def write_table(path, registers, cycles, window, test):
     bits, load, change = rates(free)
     lines.append(f"{'total':<36} {bits:>10} {load:>8.4f} {change:>8.4f}")
 
-    lines += ["", "Flip-flops on other clocks", "", f"{'Clock':<36} {'Flip-flops':>10} {'Load':>8} {'Change':>8}"]
+    lines += ["", "Flip-flops on other clocks (open is the fraction of core_clk cycles with a clock edge)", "",
+              f"{'Clock':<52} {'Flip-flops':>10} {'Open':>8} {'Load':>8} {'Change':>8}"]
     by_clock = collections.OrderedDict()
     for register in others:
         by_clock.setdefault(register["clock_name"], []).append(register)
     for clock, members in by_clock.items():
         bits, load, change = rates(members)
-        lines.append(f"{clock:<36} {bits:>10} {load:>8.4f} {change:>8.4f}")
+        opened = max(r["edges"] for r in members) / cycles if cycles else 0.0
+        lines.append(f"{clock:<52} {bits:>10} {opened:>8.4f} {load:>8.4f} {change:>8.4f}")
 
     lines += ["", "Registers on the free-running core_clk", "",
               f"{'Register':<52} {'Flip-flops':>10} {'Load':>8} {'Change':>8}"]
