@@ -345,7 +345,7 @@ Table 4.1 lists them.
    ============  ===========  ===============  =============================================
    Port          Period (ns)  Frequency (MHz)  Clocks
    ============  ===========  ===============  =============================================
-   ``core_clk``  8.398        119.07           datapath, the 13 SRAMs, the three clock gates
+   ``core_clk``  8.398        119.07           datapath, the 13 SRAMs, the clock gates
    ``reg_clk``   16.796       59.535           AXI4-Lite slave and register file
    ============  ===========  ===============  =============================================
 
@@ -397,33 +397,6 @@ section 3.1.
 4.3 Clock gates
 ---------------
 
-Every clock gate is a ``clock_gate`` instance (``sg13g2_slgcp_1``), whose
-latch holds the enable while the clock is high. Its test enable is
-``scan_en``, so every gate is open in ``shift``. A gate is open while its
-registers load, and while the core domain is in reset, because the registers
-behind it are reset synchronously and the reset needs a clock edge. A group of
-data registers without a reset may stay closed during reset. No SRAM is
-behind a gate, because a gated twiddle SRAM would lose AXI writes made while
-the FFT is idle, and the SRAM clock lead of section 8 is set on the free tree.
-The registers that capture SRAM read data and the port registers stay on the
-free tree too, so that no read path and no port passes a new gate (design
-review DR-21 and DR-25).
-
-The FFT engine, the estimator and the combiner are idle for most of a symbol,
-so each has a gate for the whole unit, open while the unit is busy or a start
-is pending. In release 1.0 these three gates were the only ones, and the
-adaptive engine's 3,536 flip-flops ran on the free clock through the
-workload's peak window (section 7.2). Release 1.1 adds gates for register
-groups that load in a small share of the peak window's cycles, each enable
-formed from the load conditions that the group already has. Table 4.3 lists
-the gates. A group whose registers load in more than about half the cycles of
-the peak window, such as the multiply and accumulate pipelines of the
-adaptive engine, stays on the free clock, because its gate would be open most
-of the time.
-
-.. table:: 4.3 Clock gates
-
-   ============================================  ===========  =================================  ==============
    Gate                                          Flip-flops   Group                              Loads in peak
                                                                                                  window
    ============================================  ===========  =================================  ==============
@@ -447,6 +420,63 @@ The load fractions are those of ``scripts/register_activity.py`` on the
 bench's ``test=workload`` run between ``peak_start_ns`` and ``peak_end_ns``
 (90,218 ``core_clk`` cycles). The RTL names each new gate's instance after
 its group, and the enable of each is given there beside it.
+=======
+Every clock gate is a ``clock_gate`` instance (``sg13g2_slgcp_1``), whose
+latch holds the enable while the clock is high, with ``scan_en`` on its test
+enable, so every gate is open in ``shift``. No SRAM is behind a gate, because
+a gated twiddle SRAM would lose AXI writes made while the FFT is idle, and the
+SRAM clock lead of section 8 is set on the free tree. The registers that
+capture the FFT buffers' read data stay on the free tree too, so that the
+binding read path passes no gate (design review DR-21). The FFT engine, the estimator and the combiner are idle for most of a
+symbol, so each has a gate on the whole unit (``u_fft_engine.u_clock_gate``,
+``u_channel_estimator.u_clock_gate``, ``u_mrc_combiner.u_clock_gate``), open
+while the unit is busy, while a start is pending and while the core domain is
+in reset.
+
+The other gates each clock a group of registers whose load enables are
+mostly low while the adaptive loops run. A gate is open in every cycle in
+which a register of its group can load, so each register takes exactly the
+values that it would take on the free clock. A group with a synchronous reset
+has the reset in its gate's enable, and a group of data registers without a
+reset may stay closed during reset. Where the delay line copies SRAM read data
+in every cycle, its gate opens in the cycle after a read of that SRAM, because
+the macro output changes only on a read. A group whose registers load in more
+than about half the cycles of the peak window, such as the multiply and
+accumulate pipelines of the adaptive engine, stays on the free clock. Table 4.2 lists these gates with the
+flip-flops behind each in the synthesized netlist.
+
+.. table:: 4.2 Register group clock gates
+
+   ==============================================  ==========================================  ====  ==========================================
+   Instance                                        Registers                                   FFs   Open when
+   ==============================================  ==========================================  ====  ==========================================
+   ``u_adapt_engine.u_window_gate``                ``window0``, ``window1``                    576   slot start, beamformer tap issue
+   ``u_adapt_engine.u_reference_gate``             ``reference``                               288   cycle after slot start, canceller tap
+                                                                                                     issue
+   ``u_adapt_engine.u_operand_gate``               tap sample delay, update and filter         227   tap stages 0, 2, 4, 6 and 8
+                                                   operands, ``step_i``
+   ``u_adapt_engine.u_result_gate``                slot settings, results, residuals           136   reset, restart, slot start, result and
+                                                                                                     fit stages
+   ``u_adapt_engine.u_host_regen.u_line_gate``     host filter line                            704   line turn, arrival of y(n)
+   ``u_adapt_engine.u_host_regen.u_result_gate``   ``y_hold``, sums, power, error, filtered    230   reset, restart, slot start, y(n), product
+                                                   host, ``g``                                       valid, sums ready, rotation done
+   ``u_cordic_vector.u_data_gate``                 CORDIC vectoring datapath                   119   reset, start, stages 1 to 4, iterations
+   ``u_cordic_rotate.u_data_gate``                 CORDIC rotation datapath                    48    reset, start, iterations
+   ``u_host_output.u_entry_gate``                  host FIFO entries                           128   host push, FIFO head occupied
+   ``u_delay_line.u_data_gate``                    SRAM write data, delayed samples            128   reset, pair accepted, cycle after a read
+   ``u_domain_bridge.u_event_gate``                event counters, twiddle exchange            159   reset, counter clear, event, twiddle
+                                                                                                     handshake
+   ==============================================  ==========================================  ====  ==========================================
+
+The CORDIC gates are inside ``cordic_vector`` and ``cordic_rotate``, so the
+host regenerator has one of each and the estimator another, behind its own
+gate (187 and 48 flip-flops there). Their enables come from the CORDIC's own
+state, because a restart resets the host regenerator but not its CORDICs. The
+SRAMs, their address and enable registers, the settings copies and the
+multiplier pipelines of the adaptive engine stay on the ungated clock. In the
+workload's peak window (``scripts/register_activity.py`` on ``test=workload``,
+90,218 ``core_clk`` cycles) the gates are open in 2 to 56% of the cycles, the
+filter line gate in 24% and the window gates in 18%.
 
 5 Modes and scan
 ================
@@ -464,8 +494,8 @@ Two modes are signed off. Table 5.1 gives the control inputs and clocks of each.
 
 Every flip-flop is a scan flip-flop. The flow replaces each flip-flop of the
 synthesized netlist by its scan twin, so the block holds 7,209
-``sg13g2_sdfrbpq_1``. ``scan_en`` drives the test enable of the three clock
-gates, and ``test_mode`` bypasses the two reset synchronizers. The chains are
+``sg13g2_sdfrbpq_1``. ``scan_en`` drives the test enable of every clock
+gate, and ``test_mode`` bypasses the two reset synchronizers. The chains are
 stitched by location after global placement. In the RTL ``scan_out`` is tied
 to 0 and ``scan_in`` is unused. Table 5.2 lists the chains as stitched on the
 placed database.
@@ -708,7 +738,7 @@ placed database, and the sign-off power of the routed database replaces them
    ===============================================  ============  ==========================================
    Change                                           Gain (mW)     Basis
    ===============================================  ============  ==========================================
-   Clock gates of table 4.3 on about 2,700          about 5.5     2.55 uW of clock pin power for each
+   Clock gates of table 4.2 on about 2,700          about 5.5     2.55 uW of clock pin power for each
    flip-flops of the free clock                                   flip-flop (0.0214 pJ a cycle, typical
                                                                   Liberty), times the share of cycles its
                                                                   gate is closed
@@ -806,66 +836,7 @@ clusters of at most eight sinks, the kit's fanout limit, each driven by an
 
 .. table:: 8.1 Tree settings
 
-   ===========================  ===========  ======================================================
-   Setting                      Value        Reason
-   ===========================  ===========  ======================================================
-   Leaf cluster                 8 sinks,     the kit's fanout limit of 8 holds on clock nets; 60 um
-                                60 um        keeps a leaf inside one placement region
-   Trunk buffer spacing         400 um       a ``sg13g2_buf_16`` drives 400 um of Metal4 and
-                                             Metal5 within the clock slew limit; at 150 um (release
-                                             1.0) the tree was 19 buffers deep, with 487
-                                             ``sg13g2_buf_16``
-   Dummy loads                  none         they balance leaf loads that the cluster size already
-                                             evens out, and each one switches every cycle
-   Clock gates                  sinks of     the tree builder hangs each gate high enough that its
-                                the tree     subtree's insertion delay matches the free branches
-   Balance chains               ``sg13g2_    early subtrees, taken as high in the tree as possible,
-                                buf_2``      are delayed into the skew window below
-   ===========================  ===========  ======================================================
-
-The tree builder places each clock gate's subtree below the gate, so a gate
-drives only the leaves of its own group. The gates are placed by the placer
-beside the logic of their enables, which lies among their registers.
-
-8.2 Skew budget
----------------
-
-The skew of the ``core_clk`` tree is held at the register clock pins, at the
-slow corner, on the routed and extracted database. Table 8.2 gives the budget.
-The clock gates' own clock pins and the SRAM clock pins are not registers and
-are reported apart.
-
-.. table:: 8.2 Skew budget, slow corner
-
-   ==============================================  ==========  =============================================
-   Item                                            Bound (ns)  How it is held
-   ==============================================  ==========  =============================================
-   Global skew, every ``core_clk`` register        0.50        the tree; balance chains into a 0.30 ns
-                                                               window after the tree; the ECO rounds on
-                                                               the extraction
-   Window after the tree, placement parasitics     0.30        balance chains up to the 99th percentile
-   Allowance for routing and extraction            0.20        the rest of the global bound
-   Port registers from their clock's mean          0.50        sign-off port skew; own leaves in the ECO
-   SRAM clock lead on its registers' mean          0.30 to     the SRAM subtrees and trim chains
-                                                   0.50
-   Clock gate pins before their registers          not bound,  the enable of a gate must settle within the
-                                                   reported    gate's clock arrival, which timing checks
-   ==============================================  ==========  =============================================
-
-Local skew between a launching and a capturing register lies within the
-global skew, and hold is repaired where it is short. In release 1.0 the
-register arrivals ran from 2.58 to 4.13 ns, a global skew of 1.548 ns (run 020),
-and the 19-buffer tree spread by 0.83 ns already on placement parasitics.
-
-8.3 Register clock and SRAM clocks
-----------------------------------
-
-The ``reg_clk`` tree, with 201 sinks, is far shallower than the core tree, so
-a chain of buffers ahead of its root brings its mean register arrival to that
-of ``core_clk``. The paths between the domains still need hold cells,
-because the 0.35 ns hold uncertainty between the clocks exceeds the
-fast-corner clock-to-output of a flip-flop.
-
+   ===========================  ===========  ===============================================
 The tree builder would give the 13 SRAMs a tree of their own, balanced against
 nothing, so their clock pins are hung on the register tree instead. The north
 field and the south row each get a subtree from a root buffer on an early net

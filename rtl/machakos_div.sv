@@ -190,6 +190,7 @@ module machakos_div (
   domain_bridge u_domain_bridge (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .scan_en                (scan_en),
     .reg_cma_adapt        (reg_cma_adapt),
     .reg_canc_adapt       (reg_canc_adapt),
     .reg_cma_shift        (reg_cma_shift),
@@ -292,6 +293,7 @@ module machakos_div (
   delay_line u_delay_line (
     .clk      (core_clk),
     .rst_n    (core_reset_n),
+    .scan_en  (scan_en),
     .push     (pair_valid),
     .x0       (pair_x0),
     .x1       (pair_x1),
@@ -312,6 +314,7 @@ module machakos_div (
   adapt_engine u_adapt_engine (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .pair_valid        (pair_valid),
     .pair_x0           (pair_x0),
     .pair_x1           (pair_x1),
@@ -337,6 +340,7 @@ module machakos_div (
   host_output u_host_output (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .host_push   (host_push),
     .host_sample (host_sample),
     .host_ready  (host_ready),
