@@ -460,8 +460,8 @@ flip-flops behind each in the synthesized netlist.
    ``u_adapt_engine.u_host_regen.u_line_gate``     host filter line                            704   line turn, arrival of y(n)
    ``u_adapt_engine.u_host_regen.u_result_gate``   ``y_hold``, sums, power, error, filtered    230   reset, restart, slot start, y(n), product
                                                    host, ``g``                                       valid, sums ready, rotation done
-   ``u_cordic_vector.u_data_gate``                 CORDIC vectoring datapath                   119   reset, start, stages 1 to 4, iterations
-   ``u_cordic_rotate.u_data_gate``                 CORDIC rotation datapath                    48    reset, start, iterations
+   ``u_cordic_vector.gate.u_data_gate``            CORDIC vectoring datapath                   119   reset, start, stages 1 to 4, iterations
+   ``u_cordic_rotate.gate.u_data_gate``            CORDIC rotation datapath                    48    reset, start, iterations
    ``u_host_output.u_entry_gate``                  host FIFO entries                           128   host push, FIFO head occupied
    ``u_delay_line.u_data_gate``                    SRAM write data, delayed samples            128   reset, pair accepted, cycle after a read
    ``u_domain_bridge.u_event_gate``                event counters, twiddle exchange            159   reset, counter clear, event, twiddle
@@ -469,8 +469,9 @@ flip-flops behind each in the synthesized netlist.
    ==============================================  ==========================================  ====  ==========================================
 
 The CORDIC gates are inside ``cordic_vector`` and ``cordic_rotate``, so the
-host regenerator has one of each and the estimator another, behind its own
-gate (187 and 48 flip-flops there). Their enables come from the CORDIC's own
+host regenerator has one of each. The estimator's CORDICs take ``GATED`` = 0
+and run on the estimator's own gated clock, because the tree builder leaves a
+gate behind another gate without a tree of its own (run 022). Their enables come from the CORDIC's own
 state, because a restart resets the host regenerator but not its CORDICs. The
 SRAMs, their address and enable registers, the settings copies and the
 multiplier pipelines of the adaptive engine stay on the ungated clock. In the

@@ -448,7 +448,8 @@ module channel_estimator
   end
 
   cordic_vector #(
-    .WIDTH (38)
+    .WIDTH (38),
+    .GATED (0)
   ) u_cordic_vector (
     .clk     (gated_clk),
     .rst_n   (rst_n),
@@ -460,7 +461,9 @@ module channel_estimator
     .phase   (vector_phase)
   );
 
-  cordic_rotate u_cordic_rotate (
+  cordic_rotate #(
+    .GATED (0)
+  ) u_cordic_rotate (
     .clk     (gated_clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),

@@ -3,7 +3,9 @@
 // Sequential CORDIC rotation to a phase
 // ===========================================================================
 
-module cordic_rotate (
+module cordic_rotate #(
+  parameter bit GATED = 1
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -81,12 +83,17 @@ module cordic_rotate (
 
   assign data_enable = !rst_n || start || running;
 
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (data_enable),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
+  // A parent that is itself gated takes GATED = 0, so that no gate drives another.
+  if (GATED) begin : gate
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_enable),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+  end else begin : free
+    assign data_clk = clk;
+  end
 
   always_ff @(posedge data_clk) begin
     if (!rst_n) begin

@@ -4,7 +4,8 @@
 // ===========================================================================
 
 module cordic_vector #(
-  parameter int WIDTH = 16
+  parameter int WIDTH = 16,
+  parameter bit GATED = 1
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -70,12 +71,17 @@ module cordic_vector #(
 
   assign data_enable = !rst_n || start || (stage != 4'd0) || iterating;
 
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (data_enable),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
+  // A parent that is itself gated takes GATED = 0, so that no gate drives another.
+  if (GATED) begin : gate
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_enable),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+  end else begin : free
+    assign data_clk = clk;
+  end
 
   // ---------------------------------------------------------------------------
   // Input and magnitude
