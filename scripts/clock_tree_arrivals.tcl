@@ -6,7 +6,8 @@
 # TREE_DB=build/flow/4_1_cts.odb TREE_OUT=arrivals.tsv \
 #     openroad -threads 4 -no_init -exit scripts/clock_tree_arrivals.tcl
 #
-# Placement parasitics with clock wires on Metal4 and Metal5, slow corner.
+# Placement parasitics with clock wires on Metal4 and Metal5, or the slow
+# corner's SPEF of a routed database given as TREE_SPEF, slow corner.
 # One line a tree cell or sink: kind, instance, master, depth, gate, arrival
 # (ns), x and y (um).
 
@@ -31,9 +32,13 @@ foreach size {512x64 512x32 64x64 256x32} {
     read_liberty $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }
 read_db $::env(TREE_DB)
-source $platform/setRC.tcl
-set_wire_rc -clock -layers {Metal4 Metal5}
-estimate_parasitics -placement
+if {[info exists ::env(TREE_SPEF)]} {
+    read_spef $::env(TREE_SPEF)
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
