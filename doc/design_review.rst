@@ -212,11 +212,12 @@ and the specification alone. Table 3 lists its faults.
                     ``sg13g2_buf_8`` of 13 and                holds decap.
                     ``sg13g2_buf_16`` of 25. Its cells would
                     land far from their nets.
-   DR-25  medium    Gating all four host FIFO entries puts    Entry 0 of the host FIFO stays on the free    Sign-off clocks check (port
-                    the 32 registers behind ``host_i`` and    clock, and no new gate holds a port           registers within 0.5 ns of the
-                    ``host_q`` on a gated subtree, which the  register.                                     mean)
-                    ECO's port leaves do not reach, so the
-                    port skew bar of 0.5 ns could fail.
+   DR-25  medium    Gating all four host FIFO entries puts    The entries stay behind their gate, as the    Sign-off clocks check (port
+                    the 32 registers behind ``host_i`` and    soft output registers of release 1.0 stand    registers within 0.5 ns of the
+                    ``host_q`` on a gated subtree, which the  behind the combiner's. The tree balance of    mean)
+                    ECO's port leaves do not reach, so the    section 8.2 covers gated subtrees on the
+                    port skew bar of 0.5 ns could fail.       extraction of every routed round, so a port
+                                                              register is held within the register window.
    DR-26  low       Section 4.3 said every gate is open       The text states that a gate whose group       ``make xcheck`` and the locked
                     while the core domain is in reset, but    holds a register with a reset is open during  bench's reset cases
                     the gates of data registers without a     reset, and that groups of data registers

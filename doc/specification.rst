@@ -397,53 +397,30 @@ section 3.1.
 4.3 Clock gates
 ---------------
 
-   Gate                                          Flip-flops   Group                              Loads in peak
-                                                                                                 window
-   ============================================  ===========  =================================  ==============
-   ``u_fft_engine.u_clock_gate``                 562          FFT engine                         0.65
-   ``u_channel_estimator.u_clock_gate``          1,068        estimator                          0.00
-   ``u_mrc_combiner.u_clock_gate``               509          combiner                           0.00
-   adaptive engine, sample windows               576          ``window0``, ``window1``           0.09
-   adaptive engine, reference window             288          ``reference``                      0.18
-   adaptive engine, operands                     227          tap delays, update and filter      0.34
-                                                              operands
-   adaptive engine, results                      136          slot settings, results, residuals  under 0.3
-   host regenerator, filter line                 704          ``line``                           0.24
-   host regenerator, results                     230          sums, filter output, power, error  0.01 to 0.25
-   CORDIC stages                                 about 200    vectoring and rotation registers   0.16
-   host output                                   96           FIFO entries 1 to 3                0.01
-   delay line                                    128          SRAM write data, delayed samples   0.44
-   domain bridge                                 157          event counters, twiddle exchange   0.03
-   ============================================  ===========  =================================  ==============
-
-The load fractions are those of ``scripts/register_activity.py`` on the
-bench's ``test=workload`` run between ``peak_start_ns`` and ``peak_end_ns``
-(90,218 ``core_clk`` cycles). The RTL names each new gate's instance after
-its group, and the enable of each is given there beside it.
-=======
 Every clock gate is a ``clock_gate`` instance (``sg13g2_slgcp_1``), whose
 latch holds the enable while the clock is high, with ``scan_en`` on its test
 enable, so every gate is open in ``shift``. No SRAM is behind a gate, because
 a gated twiddle SRAM would lose AXI writes made while the FFT is idle, and the
 SRAM clock lead of section 8 is set on the free tree. The registers that
 capture the FFT buffers' read data stay on the free tree too, so that the
-binding read path passes no gate (design review DR-21). The FFT engine, the estimator and the combiner are idle for most of a
-symbol, so each has a gate on the whole unit (``u_fft_engine.u_clock_gate``,
+binding read path passes no gate (design review DR-21). The FFT engine, the
+estimator and the combiner are idle for most of a symbol, so each has a gate
+on the whole unit (``u_fft_engine.u_clock_gate``,
 ``u_channel_estimator.u_clock_gate``, ``u_mrc_combiner.u_clock_gate``), open
 while the unit is busy, while a start is pending and while the core domain is
 in reset.
 
-The other gates each clock a group of registers whose load enables are
-mostly low while the adaptive loops run. A gate is open in every cycle in
-which a register of its group can load, so each register takes exactly the
-values that it would take on the free clock. A group with a synchronous reset
-has the reset in its gate's enable, and a group of data registers without a
-reset may stay closed during reset. Where the delay line copies SRAM read data
-in every cycle, its gate opens in the cycle after a read of that SRAM, because
-the macro output changes only on a read. A group whose registers load in more
-than about half the cycles of the peak window, such as the multiply and
-accumulate pipelines of the adaptive engine, stays on the free clock. Table 4.2 lists these gates with the
-flip-flops behind each in the synthesized netlist.
+The other gates each clock a group of registers whose load enables are mostly
+low while the adaptive loops run. A gate is open in every cycle in which a
+register of its group can load, so each register takes exactly the values that
+it would take on the free clock. A group with a synchronous reset has the
+reset in its gate's enable, and a group of data registers without a reset may
+stay closed during reset. Where the delay line copies SRAM read data in every
+cycle, its gate opens in the cycle after a read of that SRAM, because the
+macro output changes only on a read. A group whose registers load in more than
+about half the cycles of the peak window, such as the multiply and accumulate
+pipelines of the adaptive engine, stays on the free clock. Table 4.2 lists
+these gates with the flip-flops behind each in the synthesized netlist.
 
 .. table:: 4.2 Register group clock gates
 
@@ -471,13 +448,14 @@ flip-flops behind each in the synthesized netlist.
 The CORDIC gates are inside ``cordic_vector`` and ``cordic_rotate``, so the
 host regenerator has one of each. The estimator's CORDICs take ``GATED`` = 0
 and run on the estimator's own gated clock, because the tree builder leaves a
-gate behind another gate without a tree of its own (run 022). Their enables come from the CORDIC's own
-state, because a restart resets the host regenerator but not its CORDICs. The
-SRAMs, their address and enable registers, the settings copies and the
-multiplier pipelines of the adaptive engine stay on the ungated clock. In the
-workload's peak window (``scripts/register_activity.py`` on ``test=workload``,
-90,218 ``core_clk`` cycles) the gates are open in 2 to 56% of the cycles, the
-filter line gate in 24% and the window gates in 18%.
+gate behind another gate without a tree of its own (run 022). Their enables
+come from the CORDIC's own state, because a restart resets the host
+regenerator but not its CORDICs. The SRAMs, their address and enable
+registers, the settings copies and the multiplier pipelines of the adaptive
+engine stay on the ungated clock. In the workload's peak window
+(``scripts/register_activity.py`` on ``test=workload``, 90,218 ``core_clk``
+cycles) the gates are open in 2 to 56% of the cycles, the filter line gate in
+24% and the window gates in 18%.
 
 5 Modes and scan
 ================
@@ -725,13 +703,16 @@ Release 1.0 took 77.96 mW in the workload's peak window at the typical corner
 (run 020): clock network 22.20 mW, flip-flops 28.29 mW, logic 11.63 mW and
 SRAMs 15.85 mW. The clock network and the registers take 65% of it, and the
 adaptive engine's 3,536 flip-flops on the free clock alone take 18.1 mW, about
-5.1 uW each, while a flip-flop behind a closed gate takes about 0.3 uW. Of the
-5.1 uW, a gate saves only the clock pin's part, about 2.55 uW, because data
-that toggles costs the same behind a gate (design review DR-23).
+5.1 uW each, while a flip-flop behind a closed gate takes about 0.01 uW
+(run 021). Data that toggles costs the same behind a gate, so a gate saves
+the clock edge's part. The clock pin's table in the Liberty gives 2.55 uW
+for it (design review DR-23), but the sign-off's power gives the domain
+bridge's flip-flops, whose data change in 0.3% of the cycles, 4.8 uW each,
+and that figure is used here.
 Release 1.1 must take at most 66.0 mW in the same window. Table 7.2.1 gives
 the changes and the gain that each is expected to bring. The gains are
-estimates from the clock pin's energy in the Liberty and from OpenSTA on the
-placed database, and the sign-off power of the routed database replaces them
+estimates from the sign-off's power of release 1.0 by instance (run 021) and
+from OpenSTA on the placed database, and the sign-off power of the routed database replaces them
 (section 11).
 
 .. table:: 7.2.1 Power plan, peak window, typical corner
@@ -739,10 +720,10 @@ placed database, and the sign-off power of the routed database replaces them
    ===============================================  ============  ==========================================
    Change                                           Gain (mW)     Basis
    ===============================================  ============  ==========================================
-   Clock gates of table 4.2 on about 2,700          about 5.5     2.55 uW of clock pin power for each
-   flip-flops of the free clock                                   flip-flop (0.0214 pJ a cycle, typical
-                                                                  Liberty), times the share of cycles its
-                                                                  gate is closed
+   Clock gates of table 4.2 on about 2,700          about 10      4.8 uW for each flip-flop whose data
+   flip-flops of the free clock                                   seldom change on the free clock, 0.01 uW
+                                                                  behind a closed gate (run 021), times the
+                                                                  share of cycles its gate is closed
    Leaf buffers behind those gates                  about 2.2     about 340 ``sg13g2_buf_4`` leaves, about
                                                                   8 uW each while they switch
    Tree of section 8.1 (trunk buffers 400 um        about 6.3     OpenSTA clock power at the typical corner
@@ -752,7 +733,7 @@ placed database, and the sign-off power of the routed database replaces them
                                                                   dummy inverters), 18.0 mW with these
                                                                   (251 ``sg13g2_buf_16``, 30 balance cells)
    Fewer hold cells on a balanced tree              not counted   part of 1,354 delay cells
-   Predicted peak power                             about 64      77.96 less the gains above
+   Predicted peak power                             about 60      77.96 less the gains above
    ===============================================  ============  ==========================================
 
 Decap cells fill the free sites of the rows ahead of plain fill cells, placed
@@ -837,7 +818,66 @@ clusters of at most eight sinks, the kit's fanout limit, each driven by an
 
 .. table:: 8.1 Tree settings
 
-   ===========================  ===========  ===============================================
+   ===========================  ===========  ======================================================
+   Setting                      Value        Reason
+   ===========================  ===========  ======================================================
+   Leaf cluster                 8 sinks,     the kit's fanout limit of 8 holds on clock nets; 60 um
+                                60 um        keeps a leaf inside one placement region
+   Trunk buffer spacing         400 um       a ``sg13g2_buf_16`` drives 400 um of Metal4 and
+                                             Metal5 within the clock slew limit; at 150 um (release
+                                             1.0) the tree was 19 buffers deep, with 487
+                                             ``sg13g2_buf_16``
+   Dummy loads                  none         they balance leaf loads that the cluster size already
+                                             evens out, and each one switches every cycle
+   Clock gates                  sinks of     the tree builder hangs each gate high enough that its
+                                the tree     subtree's insertion delay matches the free branches
+   Balance chains               ``sg13g2_    early subtrees, taken as high in the tree as possible,
+                                buf_2``      are delayed into the skew window below
+   ===========================  ===========  ======================================================
+
+The tree builder places each clock gate's subtree below the gate, so a gate
+drives only the leaves of its own group. The gates are placed by the placer
+beside the logic of their enables, which lies among their registers.
+
+8.2 Skew budget
+---------------
+
+The skew of the ``core_clk`` tree is held at the register clock pins, at the
+slow corner, on the routed and extracted database. Table 8.2 gives the budget.
+The clock gates' own clock pins and the SRAM clock pins are not registers and
+are reported apart.
+
+.. table:: 8.2 Skew budget, slow corner
+
+   ==============================================  ==========  =============================================
+   Item                                            Bound (ns)  How it is held
+   ==============================================  ==========  =============================================
+   Global skew, every ``core_clk`` register        0.50        the tree; balance chains into a 0.30 ns
+                                                               window after the tree; the ECO rounds on
+                                                               the extraction
+   Window after the tree, placement parasitics     0.30        balance chains up to the 99th percentile
+   Allowance for routing and extraction            0.20        the rest of the global bound
+   Port registers from their clock's mean          0.50        sign-off port skew; own leaves in the ECO
+   SRAM clock lead on its registers' mean          0.30 to     the SRAM subtrees and trim chains
+                                                   0.50
+   Clock gate pins before their registers          not bound,  the enable of a gate must settle within the
+                                                   reported    gate's clock arrival, which timing checks
+   ==============================================  ==========  =============================================
+
+Local skew between a launching and a capturing register lies within the
+global skew, and hold is repaired where it is short. In release 1.0 the
+register arrivals ran from 2.58 to 4.13 ns, a global skew of 1.548 ns (run 020),
+and the 19-buffer tree spread by 0.83 ns already on placement parasitics.
+
+8.3 Register clock and SRAM clocks
+----------------------------------
+
+The ``reg_clk`` tree, with 201 sinks, is far shallower than the core tree, so
+a chain of buffers ahead of its root brings its mean register arrival to that
+of ``core_clk``. The paths between the domains still need hold cells,
+because the 0.35 ns hold uncertainty between the clocks exceeds the
+fast-corner clock-to-output of a flip-flop.
+
 The tree builder would give the 13 SRAMs a tree of their own, balanced against
 nothing, so their clock pins are hung on the register tree instead. The north
 field and the south row each get a subtree from a root buffer on an early net
