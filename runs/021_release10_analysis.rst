@@ -16,18 +16,75 @@ um², 53.43% utilization, 1,354 ``sg13g2_dlygate4sd3_1`` and 506
 which registers could be gated, and why the ``core_clk`` tree spreads by
 1.5 ns. It changes nothing.
 
-1 Register activity
+1 Power by unit and kind
+========================
+
+The sign-off's power check alone (``signoff run signoff/machakos_div.toml
+--only power -j 4``) ran the workload on the final netlist in 6 min: PASS,
+77.96 mW, 100% of 207,961 pins annotated. ``scripts/power_split.py`` sums
+its ``power/instances.tsv`` by unit and by kind, and its totals equal the
+check's to 0.001 mW. A net's switching power is carried by its driver, so a
+tree buffer carries its net and the clock pins it feeds, and a flip-flop
+carries its clock pin's internal power. Table 1 gives the split by kind.
+
+.. table:: 1 Peak-window power by kind, release 1.0
+
+   ============================  ======  ==========
+   Kind                          Cells   Power (mW)
+   ============================  ======  ==========
+   Clock tree cells              2,128   22.19
+   Flip-flops                    7,256   28.29
+   SRAM macros                   13      15.85
+   Datapath logic                41,757  6.31
+   Repair buffers                5,288   5.07
+   Hold and delay cells          1,354   0.24
+   Clock gates                   3       0.01
+   ============================  ======  ==========
+
+Table 2 gives the flip-flops by the root of their clock. A flip-flop on the
+free clock costs about 5 uW whether or not its data change (the domain
+bridge's, which change in 0.3% of the cycles, take 4.78 uW each), and one
+behind a closed gate 0.01 uW. The tree takes 11.36 mW in 461
+``sg13g2_buf_16`` and 8.88 mW in 1,069 ``sg13g2_buf_4`` on ``core_clk``, and
+0.57 mW in dummy loads.
+
+.. table:: 2 Flip-flops by clock root
+
+   ======================================  ==========  ==========  =======
+   Clock root                              Flip-flops  Power (mW)  uW each
+   ======================================  ==========  ==========  =======
+   ``core_clk``, free                      4,896       24.58       5.02
+   ``u_fft_engine`` gate                   549         3.24        5.91
+   ``reg_clk``                             201         0.45        2.25
+   ``u_channel_estimator`` gate            1,101       0.007       0.01
+   ``u_mrc_combiner`` gate                 509         0.004       0.01
+   ======================================  ==========  ==========  =======
+
+By unit, the adaptive engine takes 18.21 mW and its host regenerator 7.72 mW,
+the FFT buffers 15.01 mW (11.78 mW in their SRAMs), the FFT engine 5.35 mW,
+and the estimator and combiner, gated off for the whole window, 0.42 and
+0.01 mW.
+
+.. code-block:: text
+
+   report.json power item total: pass 77.96 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   report.json clock_power_mw = 22.200
+   report.json sequential_power_mw = 28.287
+   report.json combinational_power_mw = 11.629
+   report.json macro_power_mw = 15.845
+
+2 Register activity
 ===================
 
 ``scripts/register_activity.py`` counts, for every flip-flop of the RTL, the
 cycles in which its load enable or synchronous reset is asserted (load) and
 the cycles in which its value changes, in the locked bench's
 ``test=workload`` run between ``peak_start_ns`` (1,675,121 ns) and
-``peak_end_ns`` (2,432,771 ns), 90,218 ``core_clk`` cycles. Table 1 gives
+``peak_end_ns`` (2,432,771 ns), 90,218 ``core_clk`` cycles. Table 3 gives
 the groups on the free clock. The adaptive engine's 3,504 flip-flops (3,536
 in the mapped netlist) load in 30 to 47% of the cycles.
 
-.. table:: 1 Free-running register groups in the peak window
+.. table:: 3 Free-running register groups in the peak window
 
    ================================  ==========  ======  ======
    Group                             Flip-flops  Load    Change
@@ -56,16 +113,16 @@ issue every second cycle:
 
 These figures chose the gates of specification table 4.2.
 
-2 Clock tree
+3 Clock tree
 ============
 
 ``scripts/clock_tree_arrivals.tcl`` traces every ``core_clk`` sink with its
 depth and gate, at the slow corner, and ``scripts/clock_tree_summary.py``
-sums it. Table 2 compares the tree after the clock stage's repair
+sums it. Table 4 compares the tree after the clock stage's repair
 (``4_3_repair.odb``, placement parasitics) with the routed database of the
 last ECO round (``5_3_round4.odb`` with its slow SPEF).
 
-.. table:: 2 Register clock arrivals, slow corner (ns)
+.. table:: 4 Register clock arrivals, slow corner (ns)
 
    ==========================  =====  =====  ======  ====  ====  =====
    Database                    min    max    spread  1%    99%   depth
@@ -103,7 +160,7 @@ The SRAM subtrees hang on the register tree as designed. Their own arrival
    clkbuf_5_19_0_core_clk_regs       sg13g2_buf_16  1075  291 in 3.199  fanout 3
    clkbuf_4_9_1_core_clk_regs        sg13g2_buf_16  1038  261 in 3.077  fanout 3
 
-3 What follows
+4 What follows
 ==============
 
 The tree of specification section 8 spaces its trunk buffers 400 um apart,
