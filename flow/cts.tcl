@@ -69,6 +69,62 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Wide gated nets
+# ----------------------------------------------------------------------------
+
+# The tree builder left the small gated nets of the CORDICs (119 and 48
+# sinks) on a single root buffer with 16 or more sinks (run 022). The sinks
+# of any clock net over CTS_CLUSTER_SIZE are split, in rows from south to
+# north, among leaf buffers at their centroids.
+proc split_wide_net {net} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [pin_location $iterm] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set sinks [lsort -integer -index 2 $sinks]
+    set size  $::env(CTS_CLUSTER_SIZE)
+    set count 0
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+        set group [lsort -integer -index 1 [lrange $sinks $first [expr {$first + $size - 1}]]]
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        set name "clock_split_[regsub -all {[^A-Za-z0-9]} [$net getName] _]_$count"
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)] $name]
+        set leaf_net [odb::dbNet_create $block ${name}_net]
+        $leaf_net setSigType CLOCK
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm X] connect $leaf_net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        incr count
+    }
+    puts "split [$net getName]: [llength $sinks] sinks on $count leaf buffers"
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+    set wide {}
+    foreach port {core_clk reg_clk} {
+        foreach net [clock_nets $port 1] {
+            if {[sink_count $net] > $::env(CTS_CLUSTER_SIZE)} {
+                lappend wide $net
+            }
+        }
+    }
+    if {![llength $wide]} break
+    foreach net $wide {
+        split_wide_net $net
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Register tree balance
 # ----------------------------------------------------------------------------
 
