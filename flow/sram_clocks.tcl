@@ -53,6 +53,8 @@ proc taps_near {x0 y0} {
     set nearby {}
     foreach net $::register_nets {
         if {[sink_count $net] >= $::env(CTS_CLUSTER_SIZE)} continue
+        # Balance chains are timed for their own subtree
+        if {[string match tree_delay_* [$net getName]]} continue
         set nearest ""
         foreach iterm [$net getITerms] {
             lassign [pin_location $iterm] x y
@@ -82,8 +84,10 @@ proc pick_tap {nearby tried wanted} {
 }
 
 # Move a root buffer between taps near it to the latest tap that still
-# leaves every SRAM of the group early; a chain of buffers in front of the
-# subtree makes up the rest
+# leaves every SRAM of the group early, to within SRAM_CLOCK_TOLERANCE of
+# its target; a chain of buffers in front of the subtree makes up the rest.
+# The 400 um trunk spacing left every tap near the north group 5 ps or more
+# late (run 022), and a lead of 0.35 ns is still inside the SRAM window.
 proc tune_group {side names} {
     set root   [$::block findInst sram_clock_root_$side]
     set input  [$root findITerm A]
@@ -96,10 +100,10 @@ proc tune_group {side names} {
     while {1} {
         set error_ns [expr {-[group_lag $names]}]
         puts [format "sram %-5s tap %-34s arrival %6.3f latest error %6.3f" $side $tap $tap_arrival $error_ns]
-        if {$error_ns <= 0 && ($best eq "" || $error_ns > [lindex $best 0])} {
+        if {$error_ns <= $::env(SRAM_CLOCK_TOLERANCE) && ($best eq "" || $error_ns > [lindex $best 0])} {
             set best [list $error_ns $tap]
         }
-        if {($error_ns <= 0 && $error_ns >= -0.15) || [llength $tried] >= 8} break
+        if {($error_ns <= $::env(SRAM_CLOCK_TOLERANCE) && $error_ns >= -0.15) || [llength $tried] >= 8} break
         set pick [pick_tap $nearby $tried [expr {$tap_arrival - $error_ns - 0.05}]]
         if {$pick eq ""} break
         set old_tap $tap
