@@ -114,6 +114,23 @@ handoff-selftest: handoff-views
 	    --work $(BUILD)/handoff_bad/truncated_check > $(BUILD)/handoff_bad/truncated.log
 	grep -q "^FAIL  spef slow" $(BUILD)/handoff_bad/truncated.log
 
+# The hand-off check must fail on timing models written at an ideal input
+# edge, as release 1.0 wrote them. The models are written afresh on the final
+# database into a copy of the views, in place of the links to the good ones.
+.PHONY: handoff-models-selftest
+handoff-models-selftest: handoff-views
+	rm -rf $(BUILD)/handoff_bad/ideal $(BUILD)/handoff_bad/ideal_check
+	mkdir -p $(BUILD)/handoff_bad/ideal
+	ln -s $(abspath $(HANDOFF_DIR))/* $(BUILD)/handoff_bad/ideal/
+	rm $(BUILD)/handoff_bad/ideal/$(DESIGN)_slow.lib $(BUILD)/handoff_bad/ideal/$(DESIGN)_fast.lib
+	for corner in slow fast; do \
+	    $(FLOW_ENV) MODEL_PORTS=ideal HANDOFF_DIR=$(BUILD)/handoff_bad/ideal HANDOFF_VIEW=model \
+	        HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff_bad/ideal_$$corner.log 2>&1 || exit 1; \
+	done
+	! $(FLOW_ENV) $(FLOW_PYTHON) scripts/check_handoff.py $(BUILD)/handoff_bad/ideal \
+	    --work $(BUILD)/handoff_bad/ideal_check > $(BUILD)/handoff_bad/ideal.log
+	grep -q "^FAIL  model slow hold" $(BUILD)/handoff_bad/ideal.log
+
 # ----------------------------------------------------------------------------
 # Committed hand-off views
 # ----------------------------------------------------------------------------

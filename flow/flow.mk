@@ -247,8 +247,11 @@ MACRO_GDS     ?= $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
 KLAYOUT       ?= klayout
 FINAL_VARS    := FILL_CELLS RCX_RULES LAYER_MAP CELL_GDS MACRO_GDS
 
-# Hand-off views: the port budget procedures that both SDC files source
-SDC_HELPER    ?= /opt/signoff/sdc.tcl
+# Hand-off views: the port budget procedures that both SDC files source, and
+# the port timing of the models (driven, or ideal as in release 1.0)
+SDC_HELPER       ?= /opt/signoff/sdc.tcl
+MODEL_PORTS      ?= driven
+HANDOFF_VARS     := MODEL_PORTS
 
 # Floorplan check at placement (%)
 UTIL_MIN      ?= 40
@@ -257,7 +260,7 @@ CHECK_VARS    := UTIL_MIN UTIL_MAX MACRO_HALO SUPPLY_PINS SIGNAL_LAYERS PIN_LAYE
 
 FLOW_VARS := FLOW_BUILD $(KIT_VARS) $(SYNTH_VARS) $(FLOOR_VARS) $(MACRO_VARS) $(PIN_VARS) $(PDN_VARS) $(PLACE_VARS) \
              $(RESIZE_VARS) $(CORNER_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) $(ROUTED_ECO_VARS) \
-             $(FINAL_VARS)
+             $(FINAL_VARS) $(HANDOFF_VARS)
 
 # ----------------------------------------------------------------------------
 # Stamps and stage runner
@@ -312,7 +315,7 @@ $(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl flo
     flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES))
 $(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_3_eco.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS)))
 $(eval $(call flow_stamp,7_handoff,$(FLOW_STAMPS)/6_final.hash flow/handoff.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) \
-    $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER),$(FINAL_VARS) $(CORNER_VARS) RC_CORNER_SCALES))
+    $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER),$(FINAL_VARS) $(CORNER_VARS) $(HANDOFF_VARS) RC_CORNER_SCALES))
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -211,6 +211,27 @@ if {$view eq "constraints"} {
     }
     write_generated $handoff/${design}_${mode}_$corner.sdc $comment $body
     puts "$resolved port budgets resolved"
+
+    # Input slews for the timing model
+    if {$mode eq "func"} {
+        set lines {}
+        foreach port [get_ports -filter "direction == input" *] {
+            set pin [sta::get_port_pin $port]
+            foreach side {max min} {
+                foreach edge {rise fall} {
+                    set slew [get_property $pin slew_${side}_$edge]
+                    if {![string is double -strict $slew] || $slew <= 0.0} {
+                        error "[get_full_name $port] has no $side $edge slew from its driving cell"
+                    }
+                    lappend lines [format "set_input_transition -%s -%s %.6f \[get_ports {%s}\]" \
+                        $edge $side $slew [get_full_name $port]]
+                }
+            }
+        }
+        write_generated $work/func_${corner}_slews.sdc "# Input slews of the port drivers at the $corner corner" \
+            [join $lines \n]\n
+        puts "[llength $lines] input slews written"
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -218,9 +239,17 @@ if {$view eq "constraints"} {
 # ----------------------------------------------------------------------------
 
 # One corner a session: with both loaded, the fast view would get the slow
-# clock-to-output and hide hold misses at the chip level. The port drivers
-# are left out, because write_timing_model would count the clock port's
-# driving cell into every arc.
+# clock-to-output and hide hold misses at the chip level.
+#
+# The port drivers and loads of the SDC are left out, because
+# write_timing_model counts them into its arcs and the reader then adds its
+# own (run 020: 27 ps too much on axi_rresp[1] from the 10 fF counted twice).
+# Every input, clock ports included, takes the slew that its sg13g2_buf_2
+# gives it in the flat netlist instead, as measured in the session of the
+# func constraints. At an ideal edge the first cells behind each data pin and
+# the clock roots are too fast, and the slow model of run 020 read hold
+# 26.5 ps better than flat at branch0_valid. MODEL_PORTS=ideal writes the
+# models as release 1.0 did, for the check's self test.
 #
 # write_timing_model ignores timing derates (its arcs come out the same with
 # and without them), so OCV is put back by hand. A clock-to-output arc is
@@ -230,17 +259,36 @@ if {$view eq "constraints"} {
 # period, uncertainty and budget cancel.
 if {$view eq "model"} {
     set corner $::env(HANDOFF_CORNER)
+    set ports  $::env(MODEL_PORTS)
+    switch $ports {
+        driven  { set dropped {set_driving_cell* set_load*} }
+        ideal   { set dropped {set_driving_cell*} }
+        default { error "MODEL_PORTS is $ports, not driven or ideal" }
+    }
     read_corner $corner
     set lines {}
     foreach line [split [read_text $handoff/${design}_func_$corner.sdc] \n] {
-        if {![string match set_driving_cell* $line]} {
+        set keep 1
+        foreach pattern $dropped {
+            if {[string match $pattern $line]} {
+                set keep 0
+            }
+        }
+        if {$keep} {
             lappend lines $line
         }
     }
-    set stream [open $work/model_$corner.sdc w]
+    if {$ports eq "driven"} {
+        set slews $work/func_${corner}_slews.sdc
+        if {![file exists $slews]} {
+            error "$slews is missing: write the func constraints of the $corner corner first"
+        }
+        lappend lines [read_text $slews]
+    }
+    set stream [open $work/model_${ports}_$corner.sdc w]
     puts $stream [join $lines \n]
     close $stream
-    read_constraints $work/model_$corner.sdc
+    read_constraints $work/model_${ports}_$corner.sdc
 
     # OCV cost of each input, by check and edge
     set properties {setup,rise slack_max_rise setup,fall slack_max_fall hold,rise slack_min_rise hold,fall slack_min_fall}
@@ -269,7 +317,8 @@ if {$view eq "model"} {
             }
         }
     }
-    write_timing_model -library_name ${design}_$corner -cell_name $design $work/${design}_$corner.lib
+    set raw $work/${design}_${ports}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $raw
 
     # Constraints with the OCV cost added
     set lines {}
@@ -277,7 +326,7 @@ if {$view eq "model"} {
     set check ""
     set edge ""
     set patched 0
-    foreach line [split [read_text $work/${design}_$corner.lib] \n] {
+    foreach line [split [read_text $raw] \n] {
         if {[regexp {^    pin\("(.+)"\) \{$} $line -> name]} {
             set pin $name
         } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> type]} {
@@ -297,7 +346,7 @@ if {$view eq "model"} {
     }
     set model [join $lines \n]
     if {!$patched} {
-        error "no setup or hold constraint found in $work/${design}_$corner.lib"
+        error "no setup or hold constraint found in $raw"
     }
     puts "$patched constraints given their OCV cost"
     write_generated $handoff/${design}_$corner.lib "/* Generated by make handoff from the final routed database */" $model

@@ -23,11 +23,13 @@ SUPPLY_LAYER = "TopMetal2"
 CORNERS = ["slow", "fast"]
 STA_LIMIT = 900
 
-# The model's setup and hold constraints are scalars taken at an ideal input
-# edge, while each flat input sees the slew of its sg13g2_buf_2 driver on the
-# pin's wire. That moves the first cell's delay by up to 27 ps at the slow
-# corner (7 ps at the fast one) on run 018.
-TOLERANCE_NS = 0.030
+# Each model port slack must lie within TOLERANCE_NS of the flat netlist's,
+# and never more than OPTIMISM_NS above it, because an integrator closes the
+# chip on the model. The models take every input at the slew of its
+# sg13g2_buf_2 driver, so the rest is the difference between a lumped pin
+# load and the extracted net.
+TOLERANCE_NS = 0.010
+OPTIMISM_NS = 0.002
 
 
 class Report:
@@ -292,10 +294,16 @@ def check_corner(handoff, corner, work, wrapper, report):
     for check, pairs in differences.items():
         if not pairs:
             raise RuntimeError(f"no {check} slack compared at the {corner} corner")
+        outside = [port for difference, port in pairs
+                   if not (abs(difference) <= TOLERANCE_NS and difference <= OPTIMISM_NS)]
         difference, port = max(pairs, key=lambda pair: abs(pair[0]) if not math.isnan(pair[0]) else math.inf)
-        report.line(f"model {corner} {check}", abs(difference) <= TOLERANCE_NS,
+        optimistic, optimistic_port = max(pairs, key=lambda pair: pair[0] if not math.isnan(pair[0]) else math.inf)
+        report.line(f"model {corner} {check}", not outside,
                     f"{len(pairs)} ports, worst model minus flat {difference * 1000:+.1f} ps at {port}, "
-                    f"tolerance {TOLERANCE_NS * 1000:.0f} ps, worst flat port slack {worst_flat[check]:.3f} ns")
+                    f"most optimistic {optimistic * 1000:+.1f} ps at {optimistic_port}, "
+                    f"{len(outside)} outside -{TOLERANCE_NS * 1000:.0f} to +{OPTIMISM_NS * 1000:.0f} ps"
+                    + (f" (first {' '.join(outside[:4])})" if outside else "")
+                    + f", worst flat port slack {worst_flat[check]:.3f} ns")
     for port in sorted(bounded):
         print(f"NOTE  model {corner:<10} {port} not compared (set_max_delay from the pin), "
               f"flat setup slack {flat[port][0]:.3f} ns")
