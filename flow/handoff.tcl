@@ -231,6 +231,29 @@ if {$view eq "constraints"} {
         write_generated $work/func_${corner}_slews.sdc "# Input slews of the port drivers at the $corner corner" \
             [join $lines \n]\n
         puts "[llength $lines] input slews written"
+
+        # Clock latency from the root buffer's input, without derates
+        set_timing_derate -early 1.0
+        set_timing_derate -late  1.0
+        set lines {}
+        dict for {clock values} $references {
+            set source [get_full_name [get_property [get_clocks $clock] sources]]
+            set loads {}
+            foreach iterm [[[[ord::get_db_block] findBTerm $source] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            if {[llength $loads] != 1} {
+                error "clock pin $source drives [llength $loads] pins, not one root buffer"
+            }
+            set reference [get_pins [dict get $values pin]]
+            foreach edge {rise fall} {
+                set latency [expr {[get_property $reference arrival_max_$edge] - [get_property $loads arrival_max_$edge]}]
+                lappend lines [format "%s %s %s %.6f" $clock $edge [dict get $values pin] $latency]
+            }
+        }
+        write_generated $work/func_${corner}_latency.txt "# Clock, edge, register, latency (ns)" [join $lines \n]\n
     }
 }
 
@@ -243,13 +266,19 @@ if {$view eq "constraints"} {
 #
 # The port drivers and loads of the SDC are left out, because
 # write_timing_model counts them into its arcs and the reader then adds its
-# own (run 020: 27 ps too much on axi_rresp[1] from the 10 fF counted twice).
-# Every input, clock ports included, takes the slew that its sg13g2_buf_2
-# gives it in the flat netlist instead, as measured in the session of the
-# func constraints. At an ideal edge the first cells behind each data pin and
-# the clock roots are too fast, and the slow model of run 020 read hold
-# 26.5 ps better than flat at branch0_valid. MODEL_PORTS=ideal writes the
-# models as release 1.0 did, for the check's self test.
+# own (release 1.0 counted the 10 fF of each output twice). Every input,
+# clock pins included, takes the slew that its sg13g2_buf_2 gives it in the
+# flat netlist instead, as measured in the session of the func constraints.
+# At an ideal edge the first cells behind each pin are too fast, and the
+# slow model of run 020 read hold 26.5 ps better than flat at branch0_valid.
+# MODEL_PORTS=ideal writes the models as release 1.0 did, for the check's
+# self test.
+#
+# A pin without a driving cell still gets a wire delay and a slower slew at
+# its first load, which the driver's own delay covers in the flat netlist.
+# On a clock root that makes the tree up to 3 ps late, so every arc is moved
+# by the difference between the register latency of that session and the
+# flat one.
 #
 # write_timing_model ignores timing derates (its arcs come out the same with
 # and without them), so OCV is put back by hand. A clock-to-output arc is
@@ -317,30 +346,80 @@ if {$view eq "model"} {
             }
         }
     }
+
+    # Clock latency against the flat netlist, by clock and edge
+    set offset [dict create]
+    if {$ports eq "driven"} {
+        foreach line [split [string trim [read_text $work/func_${corner}_latency.txt]] \n] {
+            if {[string match #* $line]} continue
+            lassign $line clock edge name latency
+            set source [sta::get_port_pin [get_ports [get_full_name [get_property [get_clocks $clock] sources]]]]
+            set reference [get_pins $name]
+            set model [expr {[get_property $reference arrival_max_$edge] - [get_property $source arrival_max_$edge]}]
+            dict set offset $clock $edge [expr {$model - $latency}]
+            puts [format "%s %s latency %.4f ns, %+.1f ps against the flat netlist" $clock $edge $model \
+                [expr {($model - $latency) * 1000}]]
+        }
+        foreach clock [get_clocks *] {
+            if {![dict exists $offset [get_name $clock]]} {
+                error "no flat clock latency of [get_name $clock] in $work/func_${corner}_latency.txt"
+            }
+        }
+    }
+
     set raw $work/${design}_${ports}_$corner.lib
     write_timing_model -library_name ${design}_$corner -cell_name $design $raw
 
-    # Constraints with the OCV cost added
+    # Constraints with the OCV cost added, every arc with its clock offset taken out
     set lines {}
     set pin ""
-    set check ""
-    set edge ""
+    set related ""
+    set type ""
+    set table ""
     set patched 0
     foreach line [split [read_text $raw] \n] {
         if {[regexp {^    pin\("(.+)"\) \{$} $line -> name]} {
             set pin $name
-        } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> type]} {
-            set check $type
-        } elseif {[regexp {timing_type : } $line]} {
-            set check ""
-        } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> type]} {
-            set edge $type
-        } elseif {$check ne "" && [regexp {^(\s+values\(")(\S+)("\);)$} $line -> head value tail]} {
-            if {![dict exists $cost $pin,$check,$edge]} {
-                error "$pin has a $check constraint but no $check slack on its $edge edge"
+        } elseif {[regexp {^\s+timing\(\) \{$} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {related_pin : "(.+)";} $line -> name]} {
+            set related $name
+        } elseif {[regexp {timing_type : (\S+);} $line -> name]} {
+            set type $name
+        } elseif {[regexp {^\s+(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> name]} {
+            set table $name
+        } elseif {[regexp {^(\s+values\(")(\S+)("\);)$} $line -> head values tail]} {
+            set edge [expr {[string match *fall* $table] ? "fall" : "rise"}]
+            set shift ""
+            switch -glob $type,$table {
+                setup_rising,*_constraint -
+                hold_rising,*_constraint {
+                    set check [lindex [split $type _] 0]
+                    if {![dict exists $cost $pin,$check,$edge]} {
+                        error "$pin has a $check constraint but no $check slack on its $edge edge"
+                    }
+                    # A late clock in the session made setup margins short and hold margins long
+                    set late [expr {[dict exists $offset $related] ? [dict get $offset $related rise] : 0.0}]
+                    set sign [expr {$check eq "setup" ? 1 : -1}]
+                    set shift [expr {[dict get $cost $pin,$check,$edge] + $sign * $late}]
+                }
+                rising_edge,cell_* {
+                    if {[dict exists $offset $related]} {
+                        set shift [expr {-[dict get $offset $related rise]}]
+                    }
+                }
+                *_clock_tree_path,cell_* {
+                    if {[dict exists $offset $pin]} {
+                        set shift [expr {-[dict get $offset $pin $edge]}]
+                    }
+                }
             }
-            set line $head[format %.5f [expr {$value + [dict get $cost $pin,$check,$edge]}]]$tail
-            incr patched
+            if {$shift ne ""} {
+                set values [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}]
+                set line $head[join $values ,]$tail
+                incr patched
+            }
         }
         lappend lines $line
     }
@@ -348,6 +427,6 @@ if {$view eq "model"} {
     if {!$patched} {
         error "no setup or hold constraint found in $raw"
     }
-    puts "$patched constraints given their OCV cost"
+    puts "$patched tables given their OCV cost or clock offset"
     write_generated $handoff/${design}_$corner.lib "/* Generated by make handoff from the final routed database */" $model
 }

@@ -24,10 +24,10 @@ CORNERS = ["slow", "fast"]
 STA_LIMIT = 900
 
 # Each model port slack must lie within TOLERANCE_NS of the flat netlist's,
-# and never more than OPTIMISM_NS above it, because an integrator closes the
-# chip on the model. The models take every input at the slew of its
-# sg13g2_buf_2 driver, so the rest is the difference between a lumped pin
-# load and the extracted net.
+# and never more than OPTIMISM_NS above it, because an integrator closes hold
+# and setup on the model. What is left after the models take each input at
+# its sg13g2_buf_2 slew is the driver seeing a lumped pin capacitance in
+# place of the extracted net, about 1 ps on the clock pins.
 TOLERANCE_NS = 0.010
 OPTIMISM_NS = 0.002
 
