@@ -147,7 +147,7 @@ same columns. The runs are those of ``runs/``.
                     (DRT-0073).
    DR-17  medium    ``write_timing_model`` ignores timing     Each input's setup and hold constraint is     Hand-off check: model port slacks
                     derates: the models came out the same     given the slack that OCV costs that input.    against the flat netlist within
-                    with and without OCV and read setup and                                                 30 ps at each corner
+                    with and without OCV and read setup and                                                 the bounds of the integration notes
                     hold better than the sign-off.
    DR-18  medium    The first hand-off script read the SDC    The SDC is read on the corner's SPEF with     Hand-off check: port slacks of the
                     before the SPEF, so the procedures that   the tree built, as the sign-off reads it,     resolved SDC against the sign-off
@@ -167,4 +167,9 @@ same columns. The runs are those of ``runs/``.
                     fit, and gave the new nets crossings
                     that the full route had left no room
                     for.
+   DR-21  medium    The timing models took every input at an  Each input, the clock pins included, takes    Hand-off check, ``make
+                    ideal edge and counted the 10 fF of each  the slew of its ``sg13g2_buf_2`` from the     handoff-models-selftest``, run
+                    output twice. The slow model read hold    flat netlist, the SDC's loads are left out    021
+                    26.5 ps better than the flat netlist at   and each clock's arcs are moved by the
+                    ``branch0_valid`` (run 020).              latency difference of its tree.
    =====  ========  ========================================  ============================================  ==================================

@@ -23,8 +23,9 @@ specification, and its implementation in the Machakos-DIV specification.
 
 ``make handoff`` builds the views of table 2.1 from the final routed database
 into ``build/handoff/``, running the flow up to that database first where it is
-not current, and then checks them (``flow/README.rst`` section 13). The views
-of run 020 pass that check.
+not current, and then checks them (Machakos-DIV implementation flow, section
+13). The views of run 021, written from the routed database of release 1.0,
+pass that check.
 
 .. table:: 2.1 Hand-off views
 
@@ -60,12 +61,39 @@ no other file.
 
 The timing models carry the block's OCV in their setup and hold constraints.
 Their clock-to-output arcs expect the chip's derates of 5%, as the cells
-inside would get them. Their constraints are scalars taken at an ideal input
-edge. Against the flat netlist with a ``sg13g2_buf_2`` at each input, the
-port slacks of the models of run 020 differ by up to 27 ps at the slow corner
-and 7 ps at the fast corner. The paths from ``core_rst_n`` and ``reg_rst_n``
-are bounded by a maximum delay that ignores the clock latency, which a model
-constraint cannot express, so the flat netlist must be used to time them.
+inside would get them. Each model is characterized with every input, the two
+clock pins included, at the slew that a ``sg13g2_buf_2`` gives it (section
+6), and with no load on the outputs beyond the block's own wiring. The chip
+adds the delay of its own driver at each input and its own load at each
+output, as for any cell. The setup and hold constraints are scalars, so they
+hold for input edges close to those of a ``sg13g2_buf_2``. An input with a
+much slower edge must be timed on the netlist.
+
+Table 2.2 gives the port slacks of the models against those of the flat
+netlist with its SPEF, each with a ``sg13g2_buf_2`` at every input and 10 fF
+on every output. A difference is the model's slack less the flat slack, so a
+positive one is optimistic. The hand-off check requires every port to lie
+within 10 ps of the flat slack and at most 2 ps above it, at both corners for
+setup and hold. What remains comes mainly from the driver of each clock pin, which
+sees the model's pin as one lumped capacitance instead of the extracted net.
+
+.. table:: 2.2 Model port slack less flat port slack (ps), lowest and highest of 248 ports, run 021
+
+   ======  =====  ==================  ==================
+   Corner  Check  Release 1.0 models  Release 1.1 models
+   ======  =====  ==================  ==================
+   slow    setup  -21.0 to +19.9      -1.5 to +1.6
+   slow    hold   -18.0 to +26.5      -1.4 to +1.2
+   fast    setup  -5.4 to +2.4        -1.3 to +1.6
+   fast    hold   -2.2 to +7.3        -1.4 to +1.1
+   ======  =====  ==================  ==================
+
+The release 1.0 models took their inputs at an ideal edge, so the first
+cells behind each pin, the clock roots among them, were too fast, and they
+counted the 10 fF of each output twice. They must not be used. The paths
+from ``core_rst_n`` and ``reg_rst_n`` are bounded by a maximum delay that
+ignores the clock latency, which a model constraint cannot express, so the
+flat netlist must be used to time them.
 
 3 Clocks
 ========
@@ -236,6 +264,5 @@ The timing models hold ``func`` only, at the slow and the fast corner. The
 SDC files carry ``shift`` at both corners, to be timed on the netlist with
 the SPEF. The reset paths from ``core_rst_n`` and ``reg_rst_n`` are bounded
 by a maximum delay that no model constraint can express, so they must be
-timed on the netlist as well. The models take their constraints at an ideal
-input edge, which reads hold up to 27 ps better at the slow corner than the
-flat netlist with a ``sg13g2_buf_2`` at the input (section 2).
+timed on the netlist as well. The models expect the input edges of a
+``sg13g2_buf_2`` (section 2).

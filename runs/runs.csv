@@ -19,3 +19,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_
 018,2026-12-22,cba2b82,sign-off (make signoff from an empty folder),0.063,0.000,0.035,0,0,983436,53.43,"SIGNOFF PASS, 29 items, no pending row; every stage database and the final netlist equal those of runs 015 and 017; every own check passes; 2 h 20 min on this machine; see 018_clean_rebuild.rst"
 019,2026-12-22,d811995 (5_3 scratch on the 5_2_droute.odb of runs 015 to 018),5_3_eco (scratch; 4 router threads),0.057,0.000,0.049,,0,983543,53.43,"CROSSING_KEEP_MACROS empty and CROSSING_CLOSED_MACROS naming the weight SRAM: the seven nets across it buffered at their drivers as in run 016, routed round the macro; no router marker, no slew or capacitance violation; timing from the stage's last extraction, area from its design area less the macros; not signed off; see 019_weight_sram_crossing.rst"
 020,2026-12-22,d27efbe (flow) and b8e34ae (release sign-off),make signoff from an empty folder; sign-off --record then --release on that build,0.086,0.000,0.036,,0,983744,53.43,"flow rebuilt from empty in 1 h 32 min; ECO round 1 gave 41 nets above 90% of the antenna limit a diode, 0 after; 0 router markers; HANDOFF PASS; --release with --record refused by the sign-off; recording run SIGNOFF PASS 30 passed with every own check; release run SIGNOFF PASS 31 passed; antenna-deck and antenna-strict pass"
+021,2026-12-22,b2305d4 (database) with the release 1.1 hand-off scripts,7_handoff (views and their check only),,,,,,,,"release 1.0 database rebuilt in 1 h 41 min, its views equal to the committed ones; tightened hand-off check fails the release 1.0 models (slow setup -21.0 to +19.9 ps, hold up to +26.5 ps) and passes the new ones (-1.5 to +1.6 ps); sign-off not run; see 021_timing_models.rst"
