@@ -109,7 +109,11 @@ the cut SPEF. The abstract is unchanged. The hand-off stage took 146 s.
 5 Not run
 =========
 
-The sign-off was not run on these views, so its rebuilt item, which holds
-``handoff/`` to ``build/handoff``, was not run either. ``make
-handoff-reports`` and ``make ci`` were not run. The models were checked on
-the release 1.0 database only.
+Of the sign-off only the rebuilt item ran (``signoff run
+signoff/machakos_div.toml --only rebuilt``), after ``make
+handoff-views-commit``::
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+
+The rest of the sign-off, ``make handoff-reports`` and ``make ci`` were not
+run. The models were checked on the release 1.0 database only.
