@@ -211,6 +211,50 @@ if {$view eq "constraints"} {
     }
     write_generated $handoff/${design}_${mode}_$corner.sdc $comment $body
     puts "$resolved port budgets resolved"
+
+    # Input slews for the timing model
+    if {$mode eq "func"} {
+        set lines {}
+        foreach port [get_ports -filter "direction == input" *] {
+            set pin [sta::get_port_pin $port]
+            foreach side {max min} {
+                foreach edge {rise fall} {
+                    set slew [get_property $pin slew_${side}_$edge]
+                    if {![string is double -strict $slew] || $slew <= 0.0} {
+                        error "[get_full_name $port] has no $side $edge slew from its driving cell"
+                    }
+                    lappend lines [format "set_input_transition -%s -%s %.6f \[get_ports {%s}\]" \
+                        $edge $side $slew [get_full_name $port]]
+                }
+            }
+        }
+        write_generated $work/func_${corner}_slews.sdc "# Input slews of the port drivers at the $corner corner" \
+            [join $lines \n]\n
+        puts "[llength $lines] input slews written"
+
+        # Clock latency from the root buffer's input, without derates
+        set_timing_derate -early 1.0
+        set_timing_derate -late  1.0
+        set lines {}
+        dict for {clock values} $references {
+            set source [get_full_name [get_property [get_clocks $clock] sources]]
+            set loads {}
+            foreach iterm [[[[ord::get_db_block] findBTerm $source] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            if {[llength $loads] != 1} {
+                error "clock pin $source drives [llength $loads] pins, not one root buffer"
+            }
+            set reference [get_pins [dict get $values pin]]
+            foreach edge {rise fall} {
+                set latency [expr {[get_property $reference arrival_max_$edge] - [get_property $loads arrival_max_$edge]}]
+                lappend lines [format "%s %s %s %.6f" $clock $edge [dict get $values pin] $latency]
+            }
+        }
+        write_generated $work/func_${corner}_latency.txt "# Clock, edge, register, latency (ns)" [join $lines \n]\n
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -218,9 +262,23 @@ if {$view eq "constraints"} {
 # ----------------------------------------------------------------------------
 
 # One corner a session: with both loaded, the fast view would get the slow
-# clock-to-output and hide hold misses at the chip level. The port drivers
-# are left out, because write_timing_model would count the clock port's
-# driving cell into every arc.
+# clock-to-output and hide hold misses at the chip level.
+#
+# The port drivers and loads of the SDC are left out, because
+# write_timing_model counts them into its arcs and the reader then adds its
+# own (release 1.0 counted the 10 fF of each output twice). Every input,
+# clock pins included, takes the slew that its sg13g2_buf_2 gives it in the
+# flat netlist instead, as measured in the session of the func constraints.
+# At an ideal edge the first cells behind each pin are too fast, and the
+# slow model of run 020 read hold 26.5 ps better than flat at branch0_valid.
+# MODEL_PORTS=ideal writes the models as release 1.0 did, for the check's
+# self test.
+#
+# A pin without a driving cell still gets a wire delay and a slower slew at
+# its first load, which the driver's own delay covers in the flat netlist.
+# On a clock root that makes the tree up to 3 ps late, so every arc is moved
+# by the difference between the register latency of that session and the
+# flat one.
 #
 # write_timing_model ignores timing derates (its arcs come out the same with
 # and without them), so OCV is put back by hand. A clock-to-output arc is
@@ -230,17 +288,36 @@ if {$view eq "constraints"} {
 # period, uncertainty and budget cancel.
 if {$view eq "model"} {
     set corner $::env(HANDOFF_CORNER)
+    set ports  $::env(MODEL_PORTS)
+    switch $ports {
+        driven  { set dropped {set_driving_cell* set_load*} }
+        ideal   { set dropped {set_driving_cell*} }
+        default { error "MODEL_PORTS is $ports, not driven or ideal" }
+    }
     read_corner $corner
     set lines {}
     foreach line [split [read_text $handoff/${design}_func_$corner.sdc] \n] {
-        if {![string match set_driving_cell* $line]} {
+        set keep 1
+        foreach pattern $dropped {
+            if {[string match $pattern $line]} {
+                set keep 0
+            }
+        }
+        if {$keep} {
             lappend lines $line
         }
     }
-    set stream [open $work/model_$corner.sdc w]
+    if {$ports eq "driven"} {
+        set slews $work/func_${corner}_slews.sdc
+        if {![file exists $slews]} {
+            error "$slews is missing: write the func constraints of the $corner corner first"
+        }
+        lappend lines [read_text $slews]
+    }
+    set stream [open $work/model_${ports}_$corner.sdc w]
     puts $stream [join $lines \n]
     close $stream
-    read_constraints $work/model_$corner.sdc
+    read_constraints $work/model_${ports}_$corner.sdc
 
     # OCV cost of each input, by check and edge
     set properties {setup,rise slack_max_rise setup,fall slack_max_fall hold,rise slack_min_rise hold,fall slack_min_fall}
@@ -269,36 +346,87 @@ if {$view eq "model"} {
             }
         }
     }
-    write_timing_model -library_name ${design}_$corner -cell_name $design $work/${design}_$corner.lib
 
-    # Constraints with the OCV cost added
+    # Clock latency against the flat netlist, by clock and edge
+    set offset [dict create]
+    if {$ports eq "driven"} {
+        foreach line [split [string trim [read_text $work/func_${corner}_latency.txt]] \n] {
+            if {[string match #* $line]} continue
+            lassign $line clock edge name latency
+            set source [sta::get_port_pin [get_ports [get_full_name [get_property [get_clocks $clock] sources]]]]
+            set reference [get_pins $name]
+            set model [expr {[get_property $reference arrival_max_$edge] - [get_property $source arrival_max_$edge]}]
+            dict set offset $clock $edge [expr {$model - $latency}]
+            puts [format "%s %s latency %.4f ns, %+.1f ps against the flat netlist" $clock $edge $model \
+                [expr {($model - $latency) * 1000}]]
+        }
+        foreach clock [get_clocks *] {
+            if {![dict exists $offset [get_name $clock]]} {
+                error "no flat clock latency of [get_name $clock] in $work/func_${corner}_latency.txt"
+            }
+        }
+    }
+
+    set raw $work/${design}_${ports}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $raw
+
+    # Constraints with the OCV cost added, every arc with its clock offset taken out
     set lines {}
     set pin ""
-    set check ""
-    set edge ""
+    set related ""
+    set type ""
+    set table ""
     set patched 0
-    foreach line [split [read_text $work/${design}_$corner.lib] \n] {
+    foreach line [split [read_text $raw] \n] {
         if {[regexp {^    pin\("(.+)"\) \{$} $line -> name]} {
             set pin $name
-        } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> type]} {
-            set check $type
-        } elseif {[regexp {timing_type : } $line]} {
-            set check ""
-        } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> type]} {
-            set edge $type
-        } elseif {$check ne "" && [regexp {^(\s+values\(")(\S+)("\);)$} $line -> head value tail]} {
-            if {![dict exists $cost $pin,$check,$edge]} {
-                error "$pin has a $check constraint but no $check slack on its $edge edge"
+        } elseif {[regexp {^\s+timing\(\) \{$} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {related_pin : "(.+)";} $line -> name]} {
+            set related $name
+        } elseif {[regexp {timing_type : (\S+);} $line -> name]} {
+            set type $name
+        } elseif {[regexp {^\s+(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> name]} {
+            set table $name
+        } elseif {[regexp {^(\s+values\(")(\S+)("\);)$} $line -> head values tail]} {
+            set edge [expr {[string match *fall* $table] ? "fall" : "rise"}]
+            set shift ""
+            switch -glob $type,$table {
+                setup_rising,*_constraint -
+                hold_rising,*_constraint {
+                    set check [lindex [split $type _] 0]
+                    if {![dict exists $cost $pin,$check,$edge]} {
+                        error "$pin has a $check constraint but no $check slack on its $edge edge"
+                    }
+                    # A late clock in the session made setup margins short and hold margins long
+                    set late [expr {[dict exists $offset $related] ? [dict get $offset $related rise] : 0.0}]
+                    set sign [expr {$check eq "setup" ? 1 : -1}]
+                    set shift [expr {[dict get $cost $pin,$check,$edge] + $sign * $late}]
+                }
+                rising_edge,cell_* {
+                    if {[dict exists $offset $related]} {
+                        set shift [expr {-[dict get $offset $related rise]}]
+                    }
+                }
+                *_clock_tree_path,cell_* {
+                    if {[dict exists $offset $pin]} {
+                        set shift [expr {-[dict get $offset $pin $edge]}]
+                    }
+                }
             }
-            set line $head[format %.5f [expr {$value + [dict get $cost $pin,$check,$edge]}]]$tail
-            incr patched
+            if {$shift ne ""} {
+                set values [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}]
+                set line $head[join $values ,]$tail
+                incr patched
+            }
         }
         lappend lines $line
     }
     set model [join $lines \n]
     if {!$patched} {
-        error "no setup or hold constraint found in $work/${design}_$corner.lib"
+        error "no setup or hold constraint found in $raw"
     }
-    puts "$patched constraints given their OCV cost"
+    puts "$patched tables given their OCV cost or clock offset"
     write_generated $handoff/${design}_$corner.lib "/* Generated by make handoff from the final routed database */" $model
 }
