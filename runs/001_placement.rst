@@ -3,9 +3,9 @@
 .. Placement on the first outline
 .. ===========================================================================
 
-=====================================
+=======================================
 Run 001: placement on the first outline
-=====================================
+=======================================
 
 The flow ran from synthesis to detailed placement on the first outline of
 2,750 x 1,830 um with the placement scripts as committed. Timing was read at

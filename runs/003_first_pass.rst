@@ -3,9 +3,9 @@
 .. First pass on the resized outline, stopped at global route
 .. ===========================================================================
 
-==============================================================
+===============================================================
 Run 003: first pass on the new outline, stopped at global route
-==============================================================
+===============================================================
 
 The flow ran from synthesis to global route on the outline of 2,750 x
 1,838 um, with tie cells shared after placement and the clock stages of run

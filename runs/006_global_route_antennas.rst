@@ -3,9 +3,9 @@
 .. Global route with the clock balance, antennas before repair
 .. ===========================================================================
 
-=================================================================
+====================================================================
 Run 006: global route with the clock balance, antennas before repair
-=================================================================
+====================================================================
 
 Global route ran twice on the database of run 005, with the design routed
 again in full after the clock chains were balanced. In the first run the
