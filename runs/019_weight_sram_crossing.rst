@@ -122,7 +122,7 @@ extraction of each stage.
    Figure                                    Run 016, try 2  Run 019         Run 018
    ========================================  ==============  ==============  ==============
    nets across the weight SRAM buffered      7               7               3
-   wires across the VDD strap, round 1      92              86              89
+   wires across the VDD strap, round 1       92              86              89
    router markers at the end                 5               0               0
    setup WNS, slow corner (ns)               +0.054          +0.057          +0.063
    hold WNS, fast corner (ns)                +0.036          +0.049          +0.050
