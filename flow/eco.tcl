@@ -761,7 +761,14 @@ proc routed_round {index route_args} {
     if {![info exists ::routed_window]} {
         set ::routed_window [tree_window $::env(TREE_BALANCE_PERCENTILE) $::env(ROUTED_BALANCE_WINDOW)]
     }
-    set balance    [plan_core_balance {*}$::routed_window]
+    # Antenna diodes on the routed clock nets are traced as sinks, and the
+    # early ones on the trunks would each get a chain
+    set balance    {}
+    foreach entry [plan_core_balance {*}$::routed_window] {
+        if {[[[lindex $entry 0] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            lappend balance $entry
+        }
+    }
     set diodes     [plan_antenna_diodes $build/reports/5_3_antenna_ratios.rpt]
     puts "ECO: round $index, $misses corner checks with negative slack, $electrical electrical violations,\
           [llength $taps] port taps, [llength $sinks] sink buffers, [llength $wires] net buffers,\
