@@ -623,6 +623,66 @@ proc apply_antenna_diodes {plan} {
 }
 
 # ----------------------------------------------------------------------------
+# Tree balance on the extraction
+# ----------------------------------------------------------------------------
+
+# Delay of one balance cell on this extraction, the mean over the chain cells
+# in the tree. On run 023's first extraction a cell took about twice the 0.08
+# ns of the placement estimate, and chains set at that figure overshot the
+# window by up to 1 ns.
+proc balance_stage {} {
+    set delays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match tree_delay_* [$inst getName]]} continue
+        set name [$inst getName]
+        lappend delays [expr {[get_property [get_pins $name/X] arrival_max_rise] -
+                              [get_property [get_pins $name/A] arrival_max_rise]}]
+    }
+    if {![llength $delays]} {
+        return $::env(TREE_BALANCE_STAGE)
+    }
+    expr {max($::env(TREE_BALANCE_STAGE), [tcl::mathop::+ {*}$delays] / [llength $delays])}
+}
+
+# Cells to add in front of early subtrees, and to take off the chains in
+# front of late ones, each entry an instance and a count of cells. Antenna
+# diodes on the routed clock nets are traced as sinks, and the early ones on
+# the trunks would each get a chain, so they are left out.
+proc plan_routed_balance {low high} {
+    set block [ord::get_db_block]
+    set stage [balance_stage]
+    set plan  {}
+    foreach entry [plan_core_balance $low $high] {
+        lassign $entry inst shift
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        lappend plan [list $inst [expr {max(1, int($shift / $stage + 0.25))}]]
+    }
+    dict for {inst range} $::tree_range {
+        lassign $range child_low child_high
+        if {$child_high <= $high + $stage / 2} continue
+        set prefix tree_delay_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+        for {set count 0} {[$block findInst ${prefix}_$count] ne "NULL"} {incr count} {}
+        set cells [expr {min($count, int(($child_high - $high) / $stage + 0.5), int(($child_low - $low) / $stage))}]
+        if {$cells >= 1} {
+            lappend plan [list $inst [expr {-$cells}]]
+        }
+    }
+    puts [format "ECO: balance cell %.3f ns, %d chains to change" $stage [llength $plan]]
+    return $plan
+}
+
+proc apply_routed_balance {plan} {
+    set block [ord::get_db_block]
+    foreach entry $plan {
+        lassign $entry inst cells
+        set prefix tree_delay_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+        for {set count 0} {[$block findInst ${prefix}_$count] ne "NULL"} {incr count} {}
+        set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]}}] 0]
+        set_delay_chain $input $prefix [expr {max(0, $count + $cells)}] $::env(TREE_BALANCE_CELL)
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Round
 # ----------------------------------------------------------------------------
 
@@ -761,15 +821,7 @@ proc routed_round {index route_args} {
     if {![info exists ::routed_window]} {
         set ::routed_window [tree_window $::env(TREE_BALANCE_PERCENTILE) $::env(ROUTED_BALANCE_WINDOW)]
     }
-    # Antenna diodes on the routed clock nets are traced as sinks, and the
-    # early ones on the trunks would each get a chain
-    set balance    {}
-    foreach entry [plan_core_balance {*}$::routed_window] {
-        if {[[[lindex $entry 0] getMaster] getType] ne "CORE_ANTENNACELL"} {
-            lappend balance $entry
-        }
-    }
-    set diodes     [plan_antenna_diodes $build/reports/5_3_antenna_ratios.rpt]
+    set balance    [plan_routed_balance {*}$::routed_window]
     puts "ECO: round $index, $misses corner checks with negative slack, $electrical electrical violations,\
           [llength $taps] port taps, [llength $sinks] sink buffers, [llength $wires] net buffers,\
           [llength $trims] SRAM trims, [llength $retaps] SRAM taps, [llength $shift] shift-mode hold chains,\
@@ -802,7 +854,7 @@ proc routed_round {index route_args} {
     estimate_parasitics -placement
     apply_chains $trims $::env(BALANCE_BUFFER)
     apply_chains $shift $::env(SHIFT_HOLD_CELL)
-    apply_core_balance $balance
+    apply_routed_balance $balance
     apply_antenna_diodes $diodes
     estimate_parasitics -placement
     # The extracted parasitics then replace the estimate on every net that
