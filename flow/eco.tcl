@@ -822,6 +822,7 @@ proc routed_round {index route_args} {
         set ::routed_window [tree_window $::env(TREE_BALANCE_PERCENTILE) $::env(ROUTED_BALANCE_WINDOW)]
     }
     set balance    [plan_routed_balance {*}$::routed_window]
+    set diodes     [plan_antenna_diodes $build/reports/5_3_antenna_ratios.rpt]
     puts "ECO: round $index, $misses corner checks with negative slack, $electrical electrical violations,\
           [llength $taps] port taps, [llength $sinks] sink buffers, [llength $wires] net buffers,\
           [llength $trims] SRAM trims, [llength $retaps] SRAM taps, [llength $shift] shift-mode hold chains,\
