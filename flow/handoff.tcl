@@ -237,17 +237,41 @@ if {$view eq "constraints"} {
         set_timing_derate -late  1.0
         set lines {}
         dict for {clock values} $references {
-            set source [get_full_name [get_property [get_clocks $clock] sources]]
-            set loads {}
-            foreach iterm [[[[ord::get_db_block] findBTerm $source] getNet] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            # The root is the buffer on the pin's net that lies on the
+            # reference register's clock path. The balance chains of release
+            # 1.1 give core_clk two buffers on that net.
+            set source    [get_full_name [get_property [get_clocks $clock] sources]]
+            set root_net  [[[ord::get_db_block] findBTerm $source] getNet]
+            set reference [get_pins [dict get $values pin]]
+            set slash     [string last / [dict get $values pin]]
+            # The database escapes the brackets of bus bits, the timer does not
+            set inst_name [string map {[ \\[ ] \\]} [string range [dict get $values pin] 0 [expr {$slash - 1}]]]
+            set inst      [[ord::get_db_block] findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "reference register of $clock not in the database: [dict get $values pin]"
+            }
+            set iterm     [$inst findITerm [string range [dict get $values pin] [expr {$slash + 1}] end]]
+            set loads     {}
+            for {set depth 0} {$depth < 100} {incr depth} {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} break
+                if {[$net getId] == [$root_net getId]} {
+                    set loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    break
                 }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set iterm ""
+                foreach candidate [[$driver getInst] getITerms] {
+                    if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+                        set iterm $candidate
+                    }
+                }
+                if {$iterm eq ""} break
             }
             if {[llength $loads] != 1} {
-                error "clock pin $source drives [llength $loads] pins, not one root buffer"
+                error "no root buffer of clock pin $source found on the clock path of [dict get $values pin]"
             }
-            set reference [get_pins [dict get $values pin]]
             foreach edge {rise fall} {
                 set latency [expr {[get_property $reference arrival_max_$edge] - [get_property $loads arrival_max_$edge]}]
                 lappend lines [format "%s %s %s %.6f" $clock $edge [dict get $values pin] $latency]

@@ -193,14 +193,16 @@ def check_netlist(path, report):
     with open(path) as stream:
         text = stream.read()
     masters = re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S+\s*\(", text, re.M)
+    # Decap cells stay in the netlist, because their devices are in the GDS
+    # and a chip-level LVS must find them; fill cells hold no device
     physical = sorted({master for master in masters
-                       if master in setting("FILL_CELLS").split() or master.startswith(("sg13g2_fill", "sg13g2_decap"))})
+                       if master in setting("FILL_CELLS").split() or master.startswith("sg13g2_fill")})
     scan_flops = sum(1 for master in masters if master.startswith("sg13g2_sdf"))
     macros = sum(1 for master in masters if master.startswith("RM_IHPSG13"))
     scan_ports = all(re.search(rf"^\s*{direction}\s+\[7:0\]\s+{name};", text, re.M)
                      for direction, name in (("input", "scan_in"), ("output", "scan_out")))
     report.line("netlist cells", masters and not physical and macros == 13,
-                f"{len(masters)} instances, {macros} SRAM macros, fill or decap: {' '.join(physical) or 'none'}")
+                f"{len(masters)} instances, {macros} SRAM macros, fill: {' '.join(physical) or 'none'}")
     report.line("netlist scan", scan_ports and scan_flops > 0,
                 f"{scan_flops} scan flip-flops, ports scan_in[7:0] and scan_out[7:0] "
                 + ("present" if scan_ports else "missing"))
