@@ -207,13 +207,12 @@ FIFO full is dropped and counted, because the adaptive loops never stall.
 7 Scan
 ======
 
-The block has eight scan chains, stitched inside it, with 7,256 scan
+The block has eight scan chains, stitched inside it, with 7,257 scan
 flip-flops in all. Chains 0 to 6 (``scan_in[6:0]`` to ``scan_out[6:0]``) are
-on ``core_clk``, chains 0 to 5 with 1,008 flip-flops each and chain 6 with
-1,007, and chain 7 (``scan_in[7]`` to ``scan_out[7]``) is on ``reg_clk`` with
-201. For shifting, ``test_mode`` and ``scan_en`` are both 1,
-and both clocks run at 25 MHz in phase. ``scan_en`` opens every clock
-gate, and ``test_mode`` bypasses the reset synchronizers. In functional
+on ``core_clk`` with 1,008 flip-flops each, and chain 7 (``scan_in[7]`` to
+``scan_out[7]``) is on ``reg_clk`` with 201. For shifting, ``test_mode`` and
+``scan_en`` are both 1, and both clocks run at 25 MHz in phase. ``scan_en``
+opens every one of the 14 clock gates, and ``test_mode`` bypasses the reset synchronizers. In functional
 operation the chip holds ``test_mode`` and ``scan_en`` at 0. The chain order is
 that of the final netlist.
 

@@ -5,18 +5,21 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_
 004,2026-12-20,ff2cca9 + flow under test,4_3_repair,0.149,0.000,0.046,,,,,trees and repair at slow and fast corners on run 003; SRAM clock lead 0.36 to 0.45 ns; routing not finished
 005,2026-12-20,39a21a9,5_1_groute,-1.778,-31.737,-0.089,0,,,,global route before repair; stage stopped on EST-0104 after rebalancing the delay chains
 006,2026-12-20,39a21a9 + antenna order,5_1_groute,-0.008,-0.008,0.050,0,,966016,53.07,antennas before the last repair; clock chains rebalanced on global route parasitics; SRAM lead 0.39 to 0.61 ns
-007,2026-12-21,766e1dd grid; scripts of ee3cc02 from 6_final,6_final + whole sign-off,-1.915,-53.800,-0.108,0,0,966451,53.08,"first routed GDS; sign-off timing at the slow corner with max RC; no ECO round; router markers 0; VDD drop 1.69%; see 007_first_routed_pass.rst"
-008,2026-12-21,001a04a,5_2_droute (stopped at iteration 61),-0.007,-0.007,0.050,0,6 to 36 (iterations 20 to 59),966326,53.07,"grid with every rail's via stacks; antenna margin 30%; global-route figures; detailed route oscillating on Metal4 to TopMetal1; see 008_rail_stacks_route.rst"
+007,2026-12-21,766e1dd grid; scripts of ee3cc02 from 6_final,6_final + whole sign-off,-1.915,-53.800,-0.108,0,0,966451,53.08,first routed GDS; sign-off timing at the slow corner with max RC; no ECO round; router markers 0; VDD drop 1.69%; see 007_first_routed_pass.rst
+008,2026-12-21,001a04a,5_2_droute (stopped at iteration 61),-0.007,-0.007,0.050,0,6 to 36 (iterations 20 to 59),966326,53.07,grid with every rail's via stacks; antenna margin 30%; global-route figures; detailed route oscillating on Metal4 to TopMetal1; see 008_rail_stacks_route.rst
 009,2026-12-21,69ab1a8,5_2_droute (4 router calls; ECO round stopped on STA-0124; no GDS),-1.164,-157.211,-0.228,0,23,969924,53.15,"committed flow from an empty folder; global route setup +0.002 and fast hold -0.086 (1); timing columns from the ECO round's extraction before repair, scaled per corner as sign-off scales it; every router marker in one window over the weight SRAM; see 009_route_hot_spot.rst"
-010,2026-12-21,69ab1a8 netlist + scratch synthesis,rtl check only,,,,,,,,"rtl check on three netlists: current 1115 of 6629 registers not matched; arrays mapped after proc and single-bit kept flip-flops pass the registers item; see 010_rtl_pairing_probe.rst"
-011,2026-12-21,b1041fb + Metal5 blockage (scratch),5_2_droute (stopped at iteration 10),0.002,0.000,-0.008,0,65 (iteration 10),969233,53.13,"Metal5 signal blockage over the weight SRAM; global-route figures; 22 of 65 markers still in the window over the macro; blockage not taken into the flow; see 011_sram_metal5_blockage.rst"
-012,2026-12-21,6609a69 (scratch folders),3_4_place and a dry ECO round,-0.566,-22.582,,,,,51.8,"weight SRAM mirrored (MX): 331 of 342 signal nets north of it with ties at the load pin; check-floorplan PASS; PDN offset -8 for the 64x64 grid; dry ECO round on run 009 ran clean to the router call; see 012_weight_sram_mirrored.rst"
+010,2026-12-21,69ab1a8 netlist + scratch synthesis,rtl check only,,,,,,,,rtl check on three netlists: current 1115 of 6629 registers not matched; arrays mapped after proc and single-bit kept flip-flops pass the registers item; see 010_rtl_pairing_probe.rst
+011,2026-12-21,b1041fb + Metal5 blockage (scratch),5_2_droute (stopped at iteration 10),0.002,0.000,-0.008,0,65 (iteration 10),969233,53.13,Metal5 signal blockage over the weight SRAM; global-route figures; 22 of 65 markers still in the window over the macro; blockage not taken into the flow; see 011_sram_metal5_blockage.rst
+012,2026-12-21,6609a69 (scratch folders),3_4_place and a dry ECO round,-0.566,-22.582,,,,,51.8,weight SRAM mirrored (MX): 331 of 342 signal nets north of it with ties at the load pin; check-floorplan PASS; PDN offset -8 for the 64x64 grid; dry ECO round on run 009 ran clean to the router call; see 012_weight_sram_mirrored.rst
 013,2026-12-21,4a7c7a2,sign-off (make signoff from an empty folder),-0.068,-0.068,-0.029,0,0,982860,53.41,"weight SRAM mirrored; detailed route with ECO round clean in 73 min; sign-off: 1 setup endpoint, 3 func hold, shift hold on the reset port, 16 slew and 23 capacitance pins, clock slew on 2 pins and port skew on 2 port registers; see 013_make_signoff.rst"
 014,2026-12-21,b8cd8e8 (5_3_eco on run 013's 5_2_droute.odb),sign-off (cut in drc by a machine shutdown),-0.210,-2.677,-0.009,0,not run,984165,53.44,"new stage 5_3_eco: port tap, sink and net buffers, SRAM trims and shift-mode reset delay cells in three extracted rounds; clocks, LVS and every item before drc pass; slack and electrical open (6 slew and 15 capacitance pins on nets across SRAMs); see 014_routed_eco.rst"
-015,2026-12-21,cbb5dae (to 5_2) and 56cbd6c,sign-off (make signoff from an empty folder),0.054,0.000,-0.007,0,0,983922,53.44,"SIGNOFF FAIL: slack failed only on a pending setup row that matched nothing (setup +0.0535 ns); hold -0.007 ns on 1 endpoint; 9 slew and 15 capacitance pins on nets across SRAMs; DRC and LVS pass; own clock report fails on the estimate SRAM lead of 0.160 ns; see 015_make_signoff.rst"
+015,2026-12-21,cbb5dae (to 5_2) and 56cbd6c,sign-off (make signoff from an empty folder),0.054,0.000,-0.007,0,0,983922,53.44,SIGNOFF FAIL: slack failed only on a pending setup row that matched nothing (setup +0.0535 ns); hold -0.007 ns on 1 endpoint; 9 slew and 15 capacitance pins on nets across SRAMs; DRC and LVS pass; own clock report fails on the estimate SRAM lead of 0.160 ns; see 015_make_signoff.rst
 016,2026-12-22,5987578 (5_3) and 987d3a3 (sign-off) on run 015's 5_2_droute.odb,sign-off (make eco then make signoff),0.083,0.000,0.013,0,0,983349,53.42,"SIGNOFF OPEN: only electrical open (6 slew and 4 capacitance pins at the slow corner on seven nets across the weight SRAM); hold cells decided on the extraction, estimate SRAM clock moved up its tree (lead 0.362 ns), nets across the other SRAMs buffered at the driver; every own check passes; see 016_eco_closure.rst"
 017,2026-12-22,083ff61 (5_3) and 2595ec1 (sign-off) on run 015's 5_2_droute.odb,sign-off (make eco then make signoff),0.063,0.000,0.035,0,0,983436,53.43,"SIGNOFF PASS, 29 items; nets across the weight SRAM take a larger driver or a driver buffer; no pending row; every own check passes; see 017_weight_sram_nets.rst"
 018,2026-12-22,cba2b82,sign-off (make signoff from an empty folder),0.063,0.000,0.035,0,0,983436,53.43,"SIGNOFF PASS, 29 items, no pending row; every stage database and the final netlist equal those of runs 015 and 017; every own check passes; 2 h 20 min on this machine; see 018_clean_rebuild.rst"
 019,2026-12-22,d811995 (5_3 scratch on the 5_2_droute.odb of runs 015 to 018),5_3_eco (scratch; 4 router threads),0.057,0.000,0.049,,0,983543,53.43,"CROSSING_KEEP_MACROS empty and CROSSING_CLOSED_MACROS naming the weight SRAM: the seven nets across it buffered at their drivers as in run 016, routed round the macro; no router marker, no slew or capacitance violation; timing from the stage's last extraction, area from its design area less the macros; not signed off; see 019_weight_sram_crossing.rst"
 020,2026-12-22,d27efbe (flow) and b8e34ae (release sign-off),make signoff from an empty folder; sign-off --record then --release on that build,0.086,0.000,0.036,,0,983744,53.43,"flow rebuilt from empty in 1 h 32 min; ECO round 1 gave 41 nets above 90% of the antenna limit a diode, 0 after; 0 router markers; HANDOFF PASS; --release with --record refused by the sign-off; recording run SIGNOFF PASS 30 passed with every own check; release run SIGNOFF PASS 31 passed; antenna-deck and antenna-strict pass"
+021,2026-12-22,b2305d4,make final from an empty folder (release 1.0 rebuilt); sign-off power alone,0.086,0.000,0.050,,0,983744,53.43,"release 1.0 rebuilt in 1 h 41 min with run 020's figures; peak-window power split by kind and unit (77.96 mW, clock tree 22.19, flip-flops 28.29); register activity of the workload; routed core_clk registers 2.653 to 4.127 ns; see 021_release10_analysis.rst"
+022,2026-12-22,"fc79dfa to 04369ac (flow), d504b31 (hand-off views)","make final from an empty folder, four stops fixed; make signoff --record",0.069,0.000,-0.004,,0,989035,53.54,"release 1.1 with 14 clock gates, the new tree, 59,250 decaps and routed tree balance; registers 2.629 to 3.203 ns on the last extraction; sign-off fails hold by 0.0038 ns at the weight SRAM A_DIN[23] and capacitance by 0.12 fF at an FFT SRAM A_DOUT[49]; see 022_release11.rst"
+023,2026-12-22,6b8bb2a,"make final on the release 1.0 RTL, stopped in the second routed ECO round",-0.208,-0.759,-0.178,,0,,,"new clock stage and decap on the release 1.0 RTL: spread 0.470 ns after repair (0.693), 249 buf_16 (487), 59,982 decaps, 0 router markers; balance chains at the placement cell delay overshot by 1 ns; figures of its first routed round; see 023_tree_decap_trial.rst"
 024,2026-12-22,b2305d4 (database) with the release 1.1 hand-off scripts,7_handoff (views and their check only),,,,,,,,"release 1.0 database rebuilt in 1 h 41 min, its views equal to the committed ones; tightened hand-off check fails the release 1.0 models (slow setup -21.0 to +19.9 ps, hold up to +26.5 ps) and passes the new ones (-1.5 to +1.6 ps); sign-off not run; see 024_timing_models.rst"
