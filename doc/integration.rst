@@ -168,6 +168,14 @@ feed all ten pins. Every supply wire and via of the block stays under 60% of
 the technology LEF's DC limit at 1.25 times peak current, the worst a Metal1
 rail at 0.485 of that allowance (``em.rpt``).
 
+The rows carry 59,250 decap cells between VDD and VSS (55,991
+``sg13g2_decap_8`` of 35.5 fF and 3,259 ``sg13g2_decap_4`` of 17.9 fF at
+1.2 V and the typical corner, ``scripts/decap_capacitance.sp``), 2.04 nF in
+all, spread over the standard-cell area. Each rail therefore sees 2.04 nF to
+the other inside the block, besides the cells' own capacitance. The decap
+cells are in the netlist and the GDS, have no signal pin, and take no part
+in the utilization.
+
 6 Signal pins and port budgets
 ==============================
 
