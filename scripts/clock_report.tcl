@@ -224,8 +224,8 @@ proc stats {pins {reference ""}} {
     list [llength $times] $low $high $mean [expr {$high - $low}] [expr {max($high - $reference, $reference - $low)}]
 }
 
-# Every register clock pin of each clock, whose mean arrival the port
-# budgets use; the clock gates' own pins are kept apart
+# Every register clock pin of each clock; the clock gates' own pins are kept
+# apart, and the SRAM clock pins, which lead by design, are reported below
 foreach clock $clocks {
     set sinks($clock) {}
     set gates($clock) {}
@@ -233,8 +233,11 @@ foreach clock $clocks {
 foreach pin [all_registers -clock_pins] {
     set clock [clock_of $pin]
     if {![info exists sinks($clock)]} continue
-    if {[string match sg13g2_*lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell_type [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sg13g2_*lgcp* $cell_type]} {
         lappend gates($clock) $pin
+    } elseif {[string match RM_IHPSG13_* $cell_type]} {
+        continue
     } else {
         lappend sinks($clock) $pin
     }

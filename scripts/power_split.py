@@ -488,6 +488,8 @@ def main():
             kinds[name] = "hold and delay cells"
         elif master.startswith("sg13g2_tie"):
             kinds[name] = "tie cells"
+        elif master.startswith("sg13g2_decap"):
+            kinds[name] = "decap cells"
         elif ANTENNA_NAME.match(name) or not drives(cells, master):
             kinds[name] = "antenna diodes"
         elif PORT_BUFFER_NAME.match(name):
@@ -506,7 +508,7 @@ def main():
     # Units
     flow_rows = {"clock tree cells": "flow: clock tree", "clock gates": None, "hold and delay cells": "flow: hold",
                  "repair buffers": "flow: repair", "port buffers": "flow: port buffers", "scan buffers": "flow: scan",
-                 "antenna diodes": "flow: antenna", "tie cells": "flow: tie"}
+                 "antenna diodes": "flow: antenna", "tie cells": "flow: tie", "decap cells": "flow: decap"}
     anchors = {}
     for name in instances:
         if flow_rows.get(kinds[name]):
@@ -559,7 +561,7 @@ def main():
     print_table("1 By unit", by_unit, total, "unit", flops=True, srams=True)
     order = [kind for kind in ("clock tree cells", "clock gates", "flip-flops", "hold and delay cells",
                                "datapath logic", "SRAM macros", "repair buffers", "port buffers", "scan buffers",
-                               "tie cells", "antenna diodes", "others") if kind in by_kind]
+                               "tie cells", "decap cells", "antenna diodes", "others") if kind in by_kind]
     print_table("2 By kind", by_kind, total, "kind", flops=True, order=order)
     print_table("3 Flip-flops by clock root", by_group, total, "clock root", flops=True)
     print_table("4 Clock tree cells by master", by_master, total, "master, role, tree")
