@@ -133,40 +133,41 @@ starting with VDD at one twentieth: the VDD pins are at 137.5, 687.5,
 1,237.5, 1,787.5 and 2,337.5 um from the west edge and the VSS pins 275 um
 east of each. Each pin is 12 um wide, and the abstract gives the exact shapes.
 
-The peak power is 77.96 mW at the typical corner (1.20 V), measured by the
-sign-off in run 020 on the routed database with the activity of the
+The peak power is 61.18 mW at the typical corner (1.20 V), measured by the
+sign-off in run 022 on the routed database with the activity of the
 bench's workload run in the window where the FFT transforms both branches
 while both adaptive loops run. Table 5.1 gives the current of each supply pin
 from the sign-off's static analysis of that window (``ir.rpt``). Each pin and
 the ring's connection to it must carry the current at 1.25 times peak within
 the chip's own EM limit.
 
-.. table:: 5.1 Supply pin currents, run 020
+.. table:: 5.1 Supply pin currents, run 022
 
    ====  ==========  ==============  ======================
    Net   Pin x (um)  At peak (mA)    At 1.25 x peak (mA)
    ====  ==========  ==============  ======================
-   VDD   137.5       11.75           14.69
-   VDD   687.5       12.28           15.35
-   VDD   1,237.5     13.28           16.60
-   VDD   1,787.5     13.84           17.30
-   VDD   2,337.5     13.83           17.29
-   VSS   412.5       13.86           17.33
-   VSS   962.5       13.67           17.08
-   VSS   1,512.5     13.30           16.63
-   VSS   2,062.5     12.54           15.67
-   VSS   2,612.5     11.61           14.52
+   VDD   137.5       9.18            11.47
+   VDD   687.5       9.61            12.01
+   VDD   1,237.5     10.45           13.06
+   VDD   1,787.5     10.85           13.56
+   VDD   2,337.5     10.85           13.57
+   VSS   412.5       10.82           13.52
+   VSS   962.5       10.70           13.37
+   VSS   1,512.5     10.48           13.10
+   VSS   2,062.5     9.85            12.32
+   VSS   2,612.5     9.10            11.38
    ====  ==========  ==============  ======================
 
 The block holds its own static drop, from its pins to its cells, within 2% per
 rail at 1.25 times peak power. That 2% is the block's share of the supply
 budget. With the pins held at the ideal supply, the measured drop at 1.25
-times peak is 0.695% on VDD and 0.658% on VSS (run 020). The drop of
+times peak is 0.504% on VDD and 0.524% on VSS (run 022). The drop of
 the chip's ring and its taps up to the pins adds to this, so the chip must
 hold its own share within what its budget leaves beyond the block's 2%, and
 feed all ten pins. Every supply wire and via of the block stays under 60% of
 the technology LEF's DC limit at 1.25 times peak current, the worst a Metal1
-rail at 0.485 of that allowance (``em.rpt``).
+rail segment beside a clock buffer at 0.651 of that allowance (``em.rpt``,
+run 022).
 
 The rows carry 59,250 decap cells between VDD and VSS (55,991
 ``sg13g2_decap_8`` of 35.5 fF and 3,259 ``sg13g2_decap_4`` of 17.9 fF at
