@@ -97,3 +97,53 @@ and 59,250 decap cells (55,991 ``sg13g2_decap_8``, 3,259 ``sg13g2_decap_4``),
 which are left out of the utilization. Its netlist holds 14 clock gates,
 7,257 scan flip-flops, 537 ``sg13g2_buf_16``, 1,852
 ``sg13g2_dlygate4sd3_1`` and 323 balance chain cells.
+
+4 Sign-off
+==========
+
+``make handoff-views`` passed once the model step found its root buffer on
+the reference register's clock path (the pin's net now drives the balance
+chain and the tree builder's delay buffer) and the hand-off check let decap
+cells stay in the netlist. Every model port lies within -1.3 to +1.5 ps of
+flat. ``make signoff SIGNOFF_ARGS="--record -j 14"`` then ran in 50 min and
+renewed ``runs/signoff.csv`` (commit 6f9c6bd), and ``signoff run --release
+-j 14`` ran at that commit on the same build. Both failed on two items:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_fft_buffers.u_bank1_branch1_half0.u_macro/A_DOUT[49] 64.12 fF (at most 64)
+   fail hold/func/fast_1p32V_m40C: -0.00378 ns (at least 0), u_adapt_engine.weight_new[23]$_SDFFE_PP0P_/Q to u_adapt_engine.u_weight_ram.u_macro/A_DIN[23]; 1 of 15958 endpoints miss
+   SIGNOFF FAIL machakos_div (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, levels, faults, record
+   SIGNOFF FAIL machakos_div (not signed off): 29 passed; failed: slack, electrical; not applicable: frozen, levels, faults
+
+The power check gave 61.18 mW (clock 13.68, sequential 19.85, combinational
+11.80, macros 15.84 mW), and ``scripts/power_split.py`` splits it equal to
+those figures. The flip-flops on the free ``core_clk`` fell from 4,896 to
+2,154, and the gated groups of the adaptive engine take 0.5 to 3.0 uW a
+flip-flop. The IR check gave 0.419% at peak. Of the own checks, EM (worst
+0.651 of the allowance at 1.25 x peak), utilization (53.54%), scan shift and
+the reset check passed. The clock report and the trunk check failed:
+
+.. code-block:: text
+
+   core_clk registers           7056   2.629   3.203   2.902   0.574     0.301
+   core_clk port registers       259   2.709   3.112   2.884   0.403     0.210
+   SRAM clock pins                13   2.400   2.625   2.465   0.224     0.501
+   u_adapt_engine.u_weight_ram.u_macro clock 0.273 ns early, window 0.3 to 0.5
+   core_clk Metal2 at 0.20 um
+   TRUNK_WIDTHS FAIL 2 trunk segment(s) or net(s) below 2 x default width or unrouted
+
+The clock report line is from the report with the SRAM clock pins kept out
+of the register group (commit 35eed51), run after the recording run on the
+same database; the recording run's own report still counted them and read
+0.802 ns. The antenna decks were not run on this GDS.
+
+5 What failed or went unchecked
+===============================
+
+The two sign-off misses, the register skew over 0.5 ns, six SRAM leads
+outside their window, the two narrow trunk pieces, and slow setup (+0.069
+ns) and fast hold below release 1.0's figures stand in ``signoff/pending``.
+Hold cells rose from 1,354 to 1,852 and the tree's ``sg13g2_buf_16`` from
+461 to 518, so the release's aim of fewer hold cells and tree buffers was
+not met. The handoff-models self test was not run on this database.
