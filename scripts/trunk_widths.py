@@ -22,7 +22,10 @@ FACTOR = 2.0
 
 # The router draws the stub that enters a cell pin at default width (a DEF
 # TAPER), since the pin itself is narrower than the rule. Such a stub is
-# listed and accepted when it ends on the pin and is at most this long (um).
+# listed and accepted when it ends on the pin and is at most this long (um)
+# in all. In run 022 the stub into the first balance cell of core_clk took
+# three pieces (0.84, 0.48 and 0.34 um, Metal2) from the via to the pin, so
+# a stub is the run of narrow pieces joined end to end, not one piece.
 PIN_TAPER_UM = 3.0
 
 
@@ -81,6 +84,41 @@ def on_pin(net, point, margin):
                for b in boxes)
 
 
+def taper_pieces(net, pieces, narrow, dbu):
+    """Indices of narrow pieces that form a pin taper.
+
+    Narrow pieces that share an end point are joined into runs. A run is a
+    taper when one of its ends lies on a pin of the net and its pieces add
+    up to at most PIN_TAPER_UM.
+    """
+    parent = {index: index for index in narrow}
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    by_point = {}
+    for index in narrow:
+        for point in pieces[index][2:]:
+            by_point.setdefault(point, []).append(index)
+    for members in by_point.values():
+        for other in members[1:]:
+            parent[root(other)] = root(members[0])
+    runs = {}
+    for index in narrow:
+        runs.setdefault(root(index), []).append(index)
+    found = set()
+    for members in runs.values():
+        total = sum(abs(pieces[i][3][0] - pieces[i][2][0]) + abs(pieces[i][3][1] - pieces[i][2][1]) for i in members)
+        touches = any(on_pin(net, point, pieces[i][1] or pieces[i][0].getWidth())
+                      for i in members for point in pieces[i][2:])
+        if touches and total <= PIN_TAPER_UM * dbu:
+            found.update(members)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?", default=DEFAULT_DATABASE)
@@ -119,15 +157,17 @@ def main():
             pieces = segments(net)
             if not pieces:
                 problems.append(f"{net.getName()} has no wire segment")
-            for layer, width, start, end in pieces:
+            narrow = [i for i, (layer, width, start, end) in enumerate(pieces)
+                      if (layer.getWidth() if width is None else width) < FACTOR * layer.getWidth()]
+            tapers = taper_pieces(net, pieces, narrow, dbu)
+            for index, (layer, width, start, end) in enumerate(pieces):
                 default = layer.getWidth()
                 width = default if width is None else width
                 length = abs(end[0] - start[0]) + abs(end[1] - start[1])
                 result = "ok"
-                if width < FACTOR * default:
-                    taper = length <= PIN_TAPER_UM * dbu and (on_pin(net, start, width) or on_pin(net, end, width))
-                    result = "pin taper" if taper else "NARROW"
-                    if not taper:
+                if index in narrow:
+                    result = "pin taper" if index in tapers else "NARROW"
+                    if index not in tapers:
                         problems.append(f"{net.getName()} {layer.getName()} at {width / dbu:.2f} um")
                 ends = [f"({x / dbu:.2f} {y / dbu:.2f})" for x, y in (start, end)]
                 line = (f"{net.getName():<28} {layer.getName():<10} {ends[0]:>19} {ends[1]:>19} {length / dbu:7.2f} "
