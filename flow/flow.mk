@@ -254,6 +254,28 @@ ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_T
                        ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTED_HOLD_CELL ROUTED_HOLD_STAGE HOLD_CELL_LIMIT \
                        HOLD_CELL_SETUP_ROOM ROUTE_RETRIES ANTENNA_NEAR
 
+# Closing rounds (close.tcl) on the ECO stage's database. Round 1 moves the
+# clock once; the later rounds only add hold cells, net buffers, shift-mode
+# chains and diodes.
+# CLOSE_ROUNDS: most rounds; CLOSE_BALANCE: 1 lets round 1 balance the
+#   core_clk subtrees and set the SRAM trims, 0 leaves the clock alone
+# CLOSE_SKEW_TARGET: width of the register window below the latest core_clk
+#   register (ns), under the 0.5 ns target of the skew budget (specification
+#   8.2) by what routing the chains may add
+# CLOSE_STAGE_SPREAD: factor on the measured chain cell delay when checking
+#   that a delayed subtree stays in the window and keeps its setup
+# CLOSE_SETUP_FLOOR: slow setup slack (ns) that the paths launched by a
+#   delayed subtree must keep; release 1.0 ended at +0.086 ns
+# CLOSE_CAP_MARGIN: % below the SRAM views' output limit at which an SRAM
+#   output net gets a buffer (run 022: 64.12 fF against 64 in sign-off)
+CLOSE_ROUNDS       ?= 4
+CLOSE_BALANCE      ?= 1
+CLOSE_SKEW_TARGET  ?= 0.46
+CLOSE_STAGE_SPREAD ?= 1.15
+CLOSE_SETUP_FLOOR  ?= 0.09
+CLOSE_CAP_MARGIN   ?= 8
+CLOSE_VARS         := CLOSE_ROUNDS CLOSE_BALANCE CLOSE_SKEW_TARGET CLOSE_STAGE_SPREAD CLOSE_SETUP_FLOOR CLOSE_CAP_MARGIN
+
 # Final database, parasitics and stream
 FILL_CELLS    ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES     ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -276,7 +298,7 @@ CHECK_VARS    := UTIL_MIN UTIL_MAX MACRO_HALO SUPPLY_PINS SIGNAL_LAYERS PIN_LAYE
 
 FLOW_VARS := FLOW_BUILD $(KIT_VARS) $(SYNTH_VARS) $(FLOOR_VARS) $(MACRO_VARS) $(PIN_VARS) $(PDN_VARS) $(PLACE_VARS) \
              $(RESIZE_VARS) $(CORNER_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) $(ROUTED_ECO_VARS) \
-             $(FINAL_VARS) $(HANDOFF_VARS)
+             $(CLOSE_VARS) $(FINAL_VARS) $(HANDOFF_VARS)
 
 # ----------------------------------------------------------------------------
 # Stamps and stage runner
@@ -329,7 +351,9 @@ $(eval $(call flow_stamp,5_1_groute,$(FLOW_STAMPS)/4_3_repair.hash flow/groute.t
 $(eval $(call flow_stamp,5_2_droute,$(FLOW_STAMPS)/5_1_groute.hash flow/droute.tcl flow/decap.tcl flow/eco_round.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS) $(CTS_VARS) RCX_RULES))
 $(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl flow/eco_round.tcl flow/shift_hold.tcl \
     flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES))
-$(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_3_eco.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS) DECAP_CELLS))
+$(eval $(call flow_stamp,5_4_close,$(FLOW_STAMPS)/5_3_eco.hash flow/close.tcl flow/eco.tcl flow/eco_round.tcl flow/shift_hold.tcl \
+    flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(CLOSE_VARS) $(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES))
+$(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_4_close.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS) DECAP_CELLS))
 $(eval $(call flow_stamp,7_handoff,$(FLOW_STAMPS)/6_final.hash flow/handoff.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) \
     $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER),$(FINAL_VARS) $(CORNER_VARS) $(HANDOFF_VARS) RC_CORNER_SCALES))
 
@@ -388,7 +412,10 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/5_3_eco.hash $(FLOW_BUILD)/5_2_droute.
 
 FINAL_DIR := $(FLOW_BUILD)/final
 
-$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/6_final.hash $(FLOW_BUILD)/5_3_eco.odb
+$(FLOW_BUILD)/5_4_close.odb: $(FLOW_STAMPS)/5_4_close.hash $(FLOW_BUILD)/5_3_eco.odb
+	$(call flow_run,5_4_close,$(OPENROAD_WIDE) flow/close.tcl)
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/6_final.hash $(FLOW_BUILD)/5_4_close.odb
 	@mkdir -p $(FINAL_DIR)
 	$(call flow_run,6_final,$(OPENROAD) flow/final.tcl)
 	$(call flow_run,6_stream,$(KLAYOUT) -zz -r flow/stream.py)
@@ -413,7 +440,7 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/7_handoff.hash $(FINAL_DIR)/$(DESIG
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn gplace place cts groute route eco final handoff-views check-floorplan flow-times flow-clean
+.PHONY: synth floorplan pdn gplace place cts groute route eco close final handoff-views check-floorplan flow-times flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pins.odb
@@ -424,6 +451,7 @@ cts: $(FLOW_BUILD)/4_3_repair.odb
 groute: $(FLOW_BUILD)/5_1_groute.odb
 route: $(FLOW_BUILD)/5_2_droute.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
+close: $(FLOW_BUILD)/5_4_close.odb
 final: $(FINAL_DIR)/$(DESIGN).gds
 
 handoff-views: $(HANDOFF_DIR)/$(DESIGN).gds

@@ -1,0 +1,616 @@
+# ============================================================================
+# close.tcl
+# Closing rounds on the routed database after the ECO stage
+# ============================================================================
+
+# The ECO stage (eco.tcl) ends on its round limit, and in run 022 its last
+# round had moved clocks again. Sign-off then read one hold miss at the
+# weight SRAM (-0.0038 ns at A_DIN[23]) and one SRAM output at 64.12 fF
+# against its 64 fF limit; the own clock report read a core_clk register
+# spread of 0.574 ns and six SRAM clock leads outside 0.3 to 0.5 ns. The
+# flow's timer read that SRAM output at 64.1 fF as well, but its
+# report_check_types -violators listed no pin while its verbose report
+# showed the pin VIOLATED. The SRAM trims had swung between rounds because
+# they were planned at the placement estimate of a chain cell (0.10 ns)
+# where a routed one takes about 0.14 to 0.16 ns, and the register balance
+# was anchored at the latest register and moved a subtree only by 0.75 of a
+# cell or more.
+#
+# This stage changes the clock once, in its first round, and never again:
+#   round 1   core_clk subtrees that start below the skew window get whole
+#             cells in front of them, sized at the measured cell delay, where
+#             their latest register stays inside the window and the paths
+#             that they launch keep CLOSE_SETUP_FLOOR of setup; SRAM trims
+#             are set at the measured trim cell delay on the leads that the
+#             new chains give.
+#   round 2+  hold cells, net buffers (the SRAM outputs judged at
+#             CLOSE_CAP_MARGIN below their limit), shift-mode hold chains and
+#             antenna diodes, as the ECO stage makes them, and the timing
+#             repair; the clock stays as it is.
+# A round that finds nothing to change ends the stage; its extraction is the
+# stage's report.
+
+source flow/common.tcl
+source flow/timing.tcl
+source flow/eco_round.tcl
+
+# The procedures of the ECO stage, without its rounds: each complete command
+# of eco.tcl that defines a procedure is evaluated, nothing else
+proc source_procedures {file} {
+    set stream [open $file]
+    set text   [read $stream]
+    close $stream
+    set command ""
+    set count   0
+    foreach line [split $text \n] {
+        append command $line \n
+        if {![info complete $command]} continue
+        if {[regexp {^\s*proc\s} $command]} {
+            uplevel #0 $command
+            incr count
+        }
+        set command ""
+    }
+    if {$count == 0} {
+        error "no procedure read from $file"
+    }
+    return $count
+}
+source_procedures flow/eco.tcl
+
+# ----------------------------------------------------------------------------
+# Register subtrees
+# ----------------------------------------------------------------------------
+
+# Register clock pins below a net through tree buffers and clock gates,
+# with their late slow-corner arrival (ns). Antenna diodes on the clock
+# wires and SRAM pins are left out.
+proc close_leaves {net} {
+    set times [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
+        set name [$master getName]
+        if {[string match sg13g2_buf_* $name] || [string match sg13g2_slgcp_* $name]} {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output ne "NULL"} {
+                set times [dict merge $times [close_leaves $output]]
+            }
+        } else {
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            dict set times $pin [get_property [get_pins $pin] arrival_max_rise]
+        }
+    }
+    return $times
+}
+
+# Earliest and latest register arrival below each tree buffer and gate
+# (::close_range) and the register pins below each (::close_pins)
+proc close_ranges {net} {
+    set low  ""
+    set high ""
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
+        set name [$master getName]
+        if {[string match sg13g2_buf_* $name] || [string match sg13g2_slgcp_* $name]} {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output eq "NULL"} continue
+            lassign [close_ranges $output] child_low child_high child_pins
+            if {$child_low eq ""} continue
+            dict set ::close_range $inst [list $child_low $child_high]
+            dict set ::close_pins $inst $child_pins
+            set times [list $child_low $child_high]
+            lappend pins {*}$child_pins
+        } else {
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            set time [dict get $::close_times $pin]
+            set times [list $time $time]
+            lappend pins $pin
+        }
+        foreach time $times {
+            if {$low eq ""  || $time < $low}  { set low $time }
+            if {$high eq "" || $time > $high} { set high $time }
+        }
+    }
+    list $low $high $pins
+}
+
+# Worst slow-corner setup slack of the paths launched by a set of register
+# clock pins
+proc launch_setup {pins} {
+    # Each name is looked up alone: a list of escaped names given at once
+    # is quoted again and matches nothing
+    set objects [lmap pin $pins {get_pins $pin}]
+    set worst 1e30
+    foreach path [find_timing_paths -from $objects -path_delay max -scenes slow -group_path_count 1 \
+                      -endpoint_path_count 1] {
+        set worst [get_property $path slack]
+    }
+    return $worst
+}
+
+# Chains in front of the highest subtrees below a net that start before low.
+# Each takes the whole cells that bring its earliest register to low, if its
+# latest stays under high and the paths that it launches keep
+# CLOSE_SETUP_FLOOR; otherwise its own subtrees are tried.
+proc close_tree_delays {net low high stage} {
+    set plan {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $::close_range $inst]} {
+            lassign [dict get $::close_range $inst] child_low child_high
+            set pins [dict get $::close_pins $inst]
+        } elseif {[dict exists $::close_times $pin]} {
+            set child_low  [dict get $::close_times $pin]
+            set child_high $child_low
+            set pins [list $pin]
+        } else {
+            continue
+        }
+        if {$child_low >= $low} continue
+        set cells [expr {int(ceil(($low - $child_low) / $stage))}]
+        set fits  [expr {$child_high + $cells * $stage * $::env(CLOSE_STAGE_SPREAD) <= $high}]
+        if {$fits} {
+            set setup [launch_setup $pins]
+            if {$setup - $cells * $stage * $::env(CLOSE_STAGE_SPREAD) >= $::env(CLOSE_SETUP_FLOOR)} {
+                lappend plan [list $inst $cells $pins]
+                puts [format "CLOSE: %-60s %4d pins %.3f to %.3f ns, %d cells, launch setup %.3f ns" \
+                          [$inst getName] [llength $pins] $child_low $child_high $cells $setup]
+                continue
+            }
+            puts [format "CLOSE: %-60s %4d pins %.3f to %.3f ns, launch setup %.3f ns too small for %d cells" \
+                      [$inst getName] [llength $pins] $child_low $child_high $setup $cells]
+        }
+        if {[dict exists $::close_range $inst]} {
+            lappend plan {*}[close_tree_delays [[$inst getFirstOutput] getNet] $low $high $stage]
+        } else {
+            puts [format "CLOSE: %-60s %.3f ns stays below the window" $pin $child_low]
+        }
+    }
+    return $plan
+}
+
+# Delay of one cell of the chains named by pattern on this extraction, the
+# mean over those in the design, at least floor
+proc chain_stage {pattern floor} {
+    set delays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match $pattern $name]} continue
+        lappend delays [expr {[get_property [get_pins $name/X] arrival_max_rise] -
+                              [get_property [get_pins $name/A] arrival_max_rise]}]
+    }
+    if {![llength $delays]} {
+        return $floor
+    }
+    expr {max($floor, [tcl::mathop::+ {*}$delays] / [llength $delays])}
+}
+
+# The plan of core_clk chains: the window ends at the latest register and is
+# CLOSE_SKEW_TARGET wide
+proc plan_close_balance {} {
+    set root [[[ord::get_db_block] findBTerm core_clk] getNet]
+    set ::close_range [dict create]
+    set ::close_pins  [dict create]
+    set ::close_times [close_leaves $root]
+    close_ranges $root
+    set times [lsort -real [dict values $::close_times]]
+    set high  [lindex $times end]
+    set low   [expr {$high - $::env(CLOSE_SKEW_TARGET)}]
+    set stage [chain_stage tree_delay_* $::env(TREE_BALANCE_STAGE)]
+    puts [format "CLOSE: %d register pins %.3f to %.3f ns (%.3f ns), window %.3f to %.3f ns, cell %.3f ns" \
+              [llength $times] [lindex $times 0] $high [expr {$high - [lindex $times 0]}] $low $high $stage]
+    set plan [close_tree_delays $root $low $high $stage]
+    set ::close_shift [dict create]
+    foreach entry $plan {
+        lassign $entry inst cells pins
+        foreach pin $pins {
+            dict incr ::close_shift $pin 0
+            dict set ::close_shift $pin [expr {[dict get $::close_shift $pin] + $cells * $stage}]
+        }
+    }
+    return $plan
+}
+
+proc apply_close_balance {plan} {
+    set block [ord::get_db_block]
+    foreach entry $plan {
+        lassign $entry inst cells
+        set prefix tree_delay_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+        set count  [chain_length $prefix]
+        set input  [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] &&
+                        [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]}}] 0]
+        set_delay_chain $input $prefix [expr {$count + $cells}] $::env(TREE_BALANCE_CELL)
+    }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM trims on the planned arrivals
+# ----------------------------------------------------------------------------
+
+# Shift that the balance plan gives an SRAM's clock: the cells planned in
+# front of any instance on its path from the pin
+proc sram_shift {name plan stage} {
+    set block  [ord::get_db_block]
+    set on_path [dict create]
+    set net [[[$block findInst $name] findITerm A_CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        dict set on_path $inst 1
+        set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] &&
+                       [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]}}] 0]
+        if {$input eq ""} break
+        set net [$input getNet]
+    }
+    set shift 0.0
+    foreach entry $plan {
+        lassign $entry inst cells
+        if {[dict exists $on_path $inst]} {
+            set shift [expr {$shift + $cells * $stage}]
+        }
+    }
+    return $shift
+}
+
+# Each SRAM whose lead, on the arrivals that the balance plan gives, lies
+# outside SRAM_LEAD_WINDOW gets its trim chain set to the count nearest
+# SRAM_CLOCK_EARLY at the measured trim cell delay
+proc plan_close_trims {plan} {
+    set block [ord::get_db_block]
+    lassign $::env(SRAM_LEAD_WINDOW) low high
+    set stage      [chain_stage tree_delay_* $::env(TREE_BALANCE_STAGE)]
+    set trim_stage [chain_stage *_trim_* $::env(BALANCE_STAGE)]
+    puts [format "CLOSE: trim cell %.3f ns" $trim_stage]
+    set trims {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name  [$inst getName]
+        set times {}
+        foreach pin [partner_clock_pins $name] {
+            set shift 0.0
+            if {[dict exists $::close_shift $pin]} {
+                set shift [dict get $::close_shift $pin]
+            }
+            lappend times [expr {[arrival $pin slow] + $shift}]
+        }
+        set sram   [expr {[arrival $name/A_CLK slow] + [sram_shift $name $plan $stage]}]
+        set lead   [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram}]
+        set buffer [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst]
+        set prefix [$buffer getName]_trim
+        set before [chain_length $prefix]
+        if {$lead >= $low && $lead <= $high} {
+            puts [format "CLOSE: %-46s lead %.3f ns planned, trim %d kept" $name $lead $before]
+            continue
+        }
+        set count [expr {max(0, $before + round(($lead - $::env(SRAM_CLOCK_EARLY)) / $trim_stage))}]
+        puts [format "CLOSE: %-46s lead %.3f ns planned, trim %d to %d buffers (lead about %.3f ns)" \
+                  $name $lead $before $count [expr {$lead - ($count - $before) * $trim_stage}]]
+        if {$count != $before} {
+            lappend trims [list [$buffer getName]/A $prefix $count]
+        }
+    }
+    return $trims
+}
+
+# ----------------------------------------------------------------------------
+# SRAM outputs near their limit
+# ----------------------------------------------------------------------------
+
+# The SRAM outputs are judged CLOSE_CAP_MARGIN (%) below their Liberty
+# limit. The timer gives no Liberty pin limit by command, so the limit is
+# read from the SRAM views, which must agree on one value.
+proc sram_output_limit {} {
+    set limits {}
+    foreach lib $::env(MACRO_SLOW_LIBS) {
+        set stream [open $lib]
+        set text   [read $stream]
+        close $stream
+        set found [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $text]
+        if {![llength $found]} {
+            error "$lib gives no max_capacitance"
+        }
+        foreach {match value} $found {
+            lappend limits [expr {double($value)}]
+        }
+    }
+    set limits [lsort -unique -real $limits]
+    if {[llength $limits] != 1} {
+        error "the SRAM views give several output limits: $limits"
+    }
+    return [lindex $limits 0]
+}
+
+# Total capacitance (pF) of a net at the slow corner, as the timer reports
+# it, the larger end of its range
+proc net_capacitance {net_name} {
+    sta::redirect_string_begin
+    report_net -digits 5 $net_name
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance:\s*([0-9.eE+-]+)-([0-9.eE+-]+)} $text -> low high]} {
+        error "no total capacitance in the report of net $net_name: $text"
+    }
+    expr {max($low, $high)}
+}
+
+# Each SRAM output whose net is above the margin gets a NET_BUFFER a quarter
+# of the way from the pin to its loads. The timer's own check cannot serve
+# here: it compares within a tolerance of about 1 fF, and so passed the pin
+# of run 022 at 64.12 fF.
+proc plan_sram_output_buffers {} {
+    set limit [expr {[sram_output_limit] * (1.0 - $::env(CLOSE_CAP_MARGIN) / 100.0)}]
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set plan  {}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            incr count
+            set cap [net_capacitance [$net getName]]
+            if {$cap <= $limit} continue
+            lassign [pin_location $iterm] dx dy
+            set loads {}
+            set sx 0.0
+            set sy 0.0
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                lassign [pin_location $load] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+            if {![llength $loads]} continue
+            set cx [expr {($dx + 0.25 * ($sx / [llength $loads] - $dx)) / $dbu}]
+            set cy [expr {($dy + 0.25 * ($sy / [llength $loads] - $dy)) / $dbu}]
+            lappend plan [list $loads $cx $cy]
+            puts [format "CLOSE: %-50s %.2f fF over %.2f fF, %d loads, buffer at (%.1f, %.1f)" \
+                      "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$cap * 1e3}] [expr {$limit * 1e3}] \
+                      [llength $loads] $cx $cy]
+        }
+    }
+    if {$count == 0} {
+        error "no SRAM output net found"
+    }
+    puts [format "CLOSE: %d SRAM output nets read against %.2f fF, %d to buffer" $count [expr {$limit * 1e3}] [llength $plan]]
+    return $plan
+}
+
+# ----------------------------------------------------------------------------
+# Round
+# ----------------------------------------------------------------------------
+
+# Nets that a SPEF gives without any terminal (an empty *CONN section).
+# In this stage's first trial the router's incremental pass left the
+# core_clk trunk without its Metal2 run from the pin (a path of one point
+# at the pin), the extraction wrote the net with no terminal, and the
+# timer stopped on the SPEF.
+proc open_nets {spef} {
+    set stream [open $spef]
+    set names  [dict create]
+    set open   {}
+    set net    ""
+    set state  ""
+    while {[gets $stream line] >= 0} {
+        if {$state eq "map"} {
+            if {[regexp {^\*(\d+)\s+(\S+)} $line -> index name]} {
+                dict set names $index $name
+                continue
+            }
+            if {[string match *PORTS* $line] || [string match *D_NET* $line]} {
+                set state ""
+            }
+        }
+        if {[string match {\*NAME_MAP*} $line]} {
+            set state map
+        } elseif {[regexp {^\*D_NET\s+\*?(\S+)} $line -> net]} {
+            set state net
+        } elseif {$state eq "net" && [string match {\*CONN*} $line]} {
+            set state conn
+        } elseif {$state eq "conn"} {
+            if {[string match {\*CAP*} $line] || [string match {\*END*} $line]} {
+                lappend open [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
+            }
+            set state ""
+        }
+    }
+    close $stream
+    return $open
+}
+
+# The round's database, extracted, and read at both corners. Nets that the
+# extraction gives without terminals have their wires taken up and routed
+# again first, once; a second failure stops the stage.
+proc close_extract {tag route_args} {
+    set build $::build
+    for {set attempt 0} {1} {incr attempt} {
+        write_db $build/$tag.odb
+        set ::env(EXTRACT_ODB)  $build/$tag.odb
+        set ::env(EXTRACT_SPEF) $build/$tag.spef
+        if {[catch {exec openroad -threads 1 -no_init -exit flow/extract.tcl >& $build/$tag.log} message]} {
+            error "extraction of $build/$tag.odb failed, see $build/$tag.log: $message"
+        }
+        set open [open_nets $build/$tag.spef]
+        if {![llength $open]} break
+        if {$attempt > 0} {
+            error "nets still without terminals after routing them again: [join $open {, }]"
+        }
+        puts "CLOSE: nets without terminals in the extraction, routed again: [join $open {, }]"
+        global_route -start_incremental
+        foreach name $open {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                error "the extraction names $name, a net not in the database"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        route_changed $route_args $::drc_report
+    }
+    # Each corner reads the SPEF with its capacitance unit scaled, as
+    # read_extracted (timing.tcl) does
+    foreach {corner scale} $::env(RC_CORNER_SCALES) {
+        set scaled $build/${tag}_$corner.spef
+        set in   [open $build/$tag.spef]
+        set out  [open $scaled w]
+        set done 0
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit name]} {
+                puts $out "*C_UNIT [expr {$unit * $scale}] $name"
+                fcopy $in $out
+                set done 1
+                break
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {!$done} {
+            error "$build/$tag.spef has no *C_UNIT line"
+        }
+        read_spef -corner $corner $scaled
+    }
+}
+
+# Returns 1 when the round changed the database
+proc close_round {index route_args} {
+    set build $::build
+    set tag   5_4_round$index
+    close_extract $tag $route_args
+    read_constraints $::env(FUNC_SDC)
+    unset_case_analysis [get_ports scan_en]
+    report_corner_slack $build/reports/${tag}_slack.rpt
+    report_sram_clocks  $build/reports/${tag}_sram_clocks.rpt
+    set report $build/reports/${tag}_timing.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3 > $report
+    report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -violators >> $report
+
+    set balance {}
+    set trims   {}
+    set holds   {}
+    set shift   {}
+    set diodes  {}
+    set ::sram_clock_changed {}
+    set ::driver_swaps {}
+    if {$index == 1 && $::env(CLOSE_BALANCE)} {
+        set balance [plan_close_balance]
+        set trims   [plan_close_trims $balance]
+        set wires   {}
+    } else {
+        set wires  [concat [plan_electrical_buffers] [plan_sram_output_buffers]]
+        set shift  [plan_shift_chains $build/$tag.odb $build/$tag.spef]
+        set holds  [plan_hold_cells]
+        set diodes [plan_antenna_diodes $build/reports/5_4_antenna_ratios.rpt]
+    }
+    set swaps $::driver_swaps
+    set misses [corner_misses]
+    puts "CLOSE: round $index, $misses corner checks with negative slack,\
+          [llength $balance] balance chains, [llength $trims] SRAM trims, [llength $wires] net buffers,\
+          [llength $swaps] driver swaps, [llength $shift] shift-mode hold chains, [llength $holds] hold cells,\
+          [llength $diodes] nets above $::env(ANTENNA_NEAR)% of the antenna limit"
+    set edits [expr {[llength $balance] + [llength $trims] + [llength $wires] + [llength $swaps] +
+                     [llength $shift] + [llength $holds] + [llength $diodes]}]
+    if {$index > $::env(CLOSE_ROUNDS)} {
+        return 0
+    }
+    if {$edits == 0} {
+        # A first round with nothing to balance goes on to the closing rounds
+        return [expr {$index == 1 && $::env(CLOSE_BALANCE)}]
+    }
+
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    set closed [close_top_metal]
+    global_route -start_incremental
+    estimate_parasitics -placement
+    apply_driver_swaps $swaps
+    foreach {plan cell prefix} [list $wires $::env(NET_BUFFER) net_buffer $holds $::env(ROUTED_HOLD_CELL) hold_cell] {
+        estimate_parasitics -placement
+        apply_buffers $plan $cell $prefix
+    }
+    estimate_parasitics -placement
+    apply_close_balance $balance
+    apply_chains $trims $::env(BALANCE_BUFFER)
+    apply_chains $shift $::env(SHIFT_HOLD_CELL)
+    apply_antenna_diodes $diodes
+    estimate_parasitics -placement
+    if {$index > 1} {
+        # The clock stays as the first round left it; the repair acts on the
+        # extracted parasitics of every net that they cover
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build/${tag}_$corner.spef
+        }
+        repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)
+        repair_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+            -repair_tns 100 -verbose
+    }
+    place_changed $before
+    global_route -end_incremental -congestion_report_file $build/reports/${tag}_congestion.rpt
+    foreach blockage $closed {
+        odb::dbObstruction_destroy $blockage
+    }
+    route_changed $route_args $::drc_report
+    for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+        route_changed $route_args $::drc_report
+    }
+    return 1
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+load_stage_corners 5_3_eco
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_wire_parasitics
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports scan_en]
+
+set drc_report $build/reports/5_4_route_drc.rpt
+set route_args [list -output_drc $drc_report -drc_report_iter_step 5 \
+                    -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1]
+for {set index 1} {[close_round $index $route_args]} {incr index} {}
+
+check_antennas -report_file $build/reports/5_4_antennas.rpt
+check_placement -verbose
+global_connect
+save_stage 5_4_close
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set last 5_4_round$index
+foreach {name suffix} {slack slack.rpt sram_clocks sram_clocks.rpt timing timing.rpt} {
+    file copy -force $build/reports/${last}_$suffix $build/reports/5_4_$suffix
+}
+set violations 0
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+}
+puts "Router DRC markers $violations"
+report_design_area
