@@ -854,7 +854,8 @@ are reported apart.
    ==============================================  ==========  =============================================
    Global skew, every ``core_clk`` register        0.50        the tree; balance chains into a 0.30 ns
                                                                window after the tree; the ECO rounds on
-                                                               the extraction
+                                                               the extraction; one closing balance into
+                                                               0.46 ns below the latest register
    Window after the tree, placement parasitics     0.30        balance chains up to the 99th percentile
    Allowance for routing and extraction            0.20        the rest of the global bound
    Port registers from their clock's mean          0.50        sign-off port skew; own leaves in the ECO
@@ -863,6 +864,13 @@ are reported apart.
    Clock gate pins before their registers          not bound,  the enable of a gate must settle within the
                                                    reported    gate's clock arrival, which timing checks
    ==============================================  ==========  =============================================
+
+The closing balance is the last change to the clock: it runs once on the
+ECO stage's extraction, lifts each early subtree by whole balance cells at
+the routed cell delay, keeps 0.09 ns of setup on the paths that such a
+subtree launches, and sets each SRAM's trim on the leads that result. The
+rounds after it add hold cells and buffers only, so the skew that it leaves
+is the skew that sign-off reads.
 
 Local skew between a launching and a capturing register lies within the
 global skew, and hold is repaired where it is short. In release 1.0 the

@@ -23,3 +23,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_
 022,2026-12-22,"fc79dfa to 04369ac (flow), d504b31 (hand-off views)","make final from an empty folder, four stops fixed; make signoff --record",0.069,0.000,-0.004,,0,989035,53.54,"release 1.1 with 14 clock gates, the new tree, 59,250 decaps and routed tree balance; registers 2.629 to 3.203 ns on the last extraction; sign-off fails hold by 0.0038 ns at the weight SRAM A_DIN[23] and capacitance by 0.12 fF at an FFT SRAM A_DOUT[49]; see 022_release11.rst"
 023,2026-12-22,6b8bb2a,"make final on the release 1.0 RTL, stopped in the second routed ECO round",-0.208,-0.759,-0.178,,0,,,"new clock stage and decap on the release 1.0 RTL: spread 0.470 ns after repair (0.693), 249 buf_16 (487), 59,982 decaps, 0 router markers; balance chains at the placement cell delay overshot by 1 ns; figures of its first routed round; see 023_tree_decap_trial.rst"
 024,2026-12-22,b2305d4 (database) with the release 1.1 hand-off scripts,7_handoff (views and their check only),,,,,,,,"release 1.0 database rebuilt in 1 h 41 min, its views equal to the committed ones; tightened hand-off check fails the release 1.0 models (slow setup -21.0 to +19.9 ps, hold up to +26.5 ps) and passes the new ones (-1.5 to +1.6 ps); sign-off not run; see 024_timing_models.rst"
+025,2026-12-23,"92f00c8 (stage), 4a06fd3 (sign-off)","5_4_close on run 022's ECO database, make final, make signoff --record",0.064,0.000,0.051,,0,989554,53.55,"closing stage: 16 core_clk chains and 8 SRAM trims once, then 5 SRAM output buffers; register skew 0.574 to 0.463 ns, SRAM leads 0.399 to 0.497 ns; router left the core_clk trunk open in round 1, routed again; sign-off failed only on the two pending rows whose misses had closed (csv not committed); see 025_closing_stage.rst"
