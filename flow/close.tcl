@@ -130,7 +130,7 @@ proc launch_setup {pins} {
     set worst 1e30
     foreach path [find_timing_paths -from $objects -path_delay max -scenes slow -group_path_count 1 \
                       -endpoint_path_count 1] {
-        set worst [get_property $path slack]
+        set worst [expr {min($worst, [get_property $path slack])}]
     }
     return $worst
 }
@@ -488,6 +488,16 @@ proc close_extract {tag route_args} {
     }
 }
 
+# Worst slow-corner setup slack (ns)
+proc close_worst_setup {} {
+    set worst 1e30
+    # One path a group comes back, the reset paths' group among them
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
 # Returns 1 when the round changed the database
 proc close_round {index route_args} {
     set build $::build
@@ -521,12 +531,24 @@ proc close_round {index route_args} {
     }
     set swaps $::driver_swaps
     set misses [corner_misses]
+    # Slow setup under CLOSE_SETUP_TARGET calls for a repair round of its
+    # own: in run 025 the stage ended at +0.064 ns, the repair's margin being
+    # ROUTED_SETUP_MARGIN (0.05 ns), on paths from one register through a
+    # sg13g2_buf_1 fanout buffer
+    set setup_short 0
+    if {$index > 1 || !$::env(CLOSE_BALANCE)} {
+        set worst [close_worst_setup]
+        if {$worst < $::env(CLOSE_SETUP_TARGET)} {
+            set setup_short 1
+            puts [format "CLOSE: slow setup %.3f ns under %.3f ns" $worst $::env(CLOSE_SETUP_TARGET)]
+        }
+    }
     puts "CLOSE: round $index, $misses corner checks with negative slack,\
           [llength $balance] balance chains, [llength $trims] SRAM trims, [llength $wires] net buffers,\
           [llength $swaps] driver swaps, [llength $shift] shift-mode hold chains, [llength $holds] hold cells,\
           [llength $diodes] nets above $::env(ANTENNA_NEAR)% of the antenna limit"
     set edits [expr {[llength $balance] + [llength $trims] + [llength $wires] + [llength $swaps] +
-                     [llength $shift] + [llength $holds] + [llength $diodes]}]
+                     [llength $shift] + [llength $holds] + [llength $diodes] + $setup_short}]
     if {$index > $::env(CLOSE_ROUNDS)} {
         return 0
     }
@@ -560,8 +582,8 @@ proc close_round {index route_args} {
             read_spef -corner $corner $build/${tag}_$corner.spef
         }
         repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)
-        repair_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-            -repair_tns 100 -verbose
+        repair_timing -setup_margin [expr {max($::env(ROUTED_SETUP_MARGIN), $::env(CLOSE_SETUP_TARGET))}] \
+            -hold_margin $::env(ROUTED_HOLD_MARGIN) -repair_tns 100 -verbose
     }
     place_changed $before
     global_route -end_incremental -congestion_report_file $build/reports/${tag}_congestion.rpt

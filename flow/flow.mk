@@ -268,13 +268,17 @@ ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_T
 #   delayed subtree must keep; release 1.0 ended at +0.086 ns
 # CLOSE_CAP_MARGIN: % below the SRAM views' output limit at which an SRAM
 #   output net gets a buffer (run 022: 64.12 fF against 64 in sign-off)
+# CLOSE_SETUP_TARGET: slow setup slack (ns) under which a later round runs
+#   the repair with this margin; release 1.0 ended at +0.086 ns
 CLOSE_ROUNDS       ?= 4
 CLOSE_BALANCE      ?= 1
 CLOSE_SKEW_TARGET  ?= 0.46
 CLOSE_STAGE_SPREAD ?= 1.15
 CLOSE_SETUP_FLOOR  ?= 0.09
 CLOSE_CAP_MARGIN   ?= 8
-CLOSE_VARS         := CLOSE_ROUNDS CLOSE_BALANCE CLOSE_SKEW_TARGET CLOSE_STAGE_SPREAD CLOSE_SETUP_FLOOR CLOSE_CAP_MARGIN
+CLOSE_SETUP_TARGET ?= 0.10
+CLOSE_VARS         := CLOSE_ROUNDS CLOSE_BALANCE CLOSE_SKEW_TARGET CLOSE_STAGE_SPREAD CLOSE_SETUP_FLOOR CLOSE_CAP_MARGIN \
+                      CLOSE_SETUP_TARGET
 
 # Final database, parasitics and stream
 FILL_CELLS    ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
