@@ -25,7 +25,8 @@ specification, and its implementation in the Machakos-DIV specification.
 into ``build/handoff/``, running the flow up to that database first where it is
 not current, and then checks them (Machakos-DIV implementation flow, section
 13). The views of run 024, written from the routed database of release 1.0,
-pass that check.
+pass that check, and so do those of run 026, release 1.1's database, whose
+abstract and models are committed in ``handoff/``.
 
 .. table:: 2.1 Hand-off views
 
@@ -90,7 +91,10 @@ sees the model's pin as one lumped capacitance instead of the extracted net.
 
 The release 1.0 models took their inputs at an ideal edge, so the first
 cells behind each pin, the clock roots among them, were too fast, and they
-counted the 10 fF of each output twice. They must not be used. The paths
+counted the 10 fF of each output twice. They must not be used. The
+models of run 026, written from release 1.1's final database and committed,
+lie within -1.3 to +1.5 ps of the flat port slacks at the slow corner and
+-1.2 to +1.4 ps at the fast corner, as the hand-off check reads them. The paths
 from ``core_rst_n`` and ``reg_rst_n`` are bounded by a maximum delay that
 ignores the clock latency, which a model constraint cannot express, so the
 flat netlist must be used to time them.
@@ -133,41 +137,41 @@ starting with VDD at one twentieth: the VDD pins are at 137.5, 687.5,
 1,237.5, 1,787.5 and 2,337.5 um from the west edge and the VSS pins 275 um
 east of each. Each pin is 12 um wide, and the abstract gives the exact shapes.
 
-The peak power is 61.18 mW at the typical corner (1.20 V), measured by the
-sign-off in run 022 on the routed database with the activity of the
+The peak power is 61.29 mW at the typical corner (1.20 V), measured by the
+sign-off in run 026 on the routed database with the activity of the
 bench's workload run in the window where the FFT transforms both branches
 while both adaptive loops run. Table 5.1 gives the current of each supply pin
 from the sign-off's static analysis of that window (``ir.rpt``). Each pin and
 the ring's connection to it must carry the current at 1.25 times peak within
 the chip's own EM limit.
 
-.. table:: 5.1 Supply pin currents, run 022
+.. table:: 5.1 Supply pin currents, run 026
 
    ====  ==========  ==============  ======================
    Net   Pin x (um)  At peak (mA)    At 1.25 x peak (mA)
    ====  ==========  ==============  ======================
-   VDD   137.5       9.18            11.47
-   VDD   687.5       9.61            12.01
-   VDD   1,237.5     10.45           13.06
-   VDD   1,787.5     10.85           13.56
-   VDD   2,337.5     10.85           13.57
-   VSS   412.5       10.82           13.52
-   VSS   962.5       10.70           13.37
-   VSS   1,512.5     10.48           13.10
-   VSS   2,062.5     9.85            12.32
-   VSS   2,612.5     9.10            11.38
+   VDD   137.5       9.20            11.50
+   VDD   687.5       9.63            12.04
+   VDD   1,237.5     10.47           13.08
+   VDD   1,787.5     10.87           13.59
+   VDD   2,337.5     10.88           13.59
+   VSS   412.5       10.84           13.55
+   VSS   962.5       10.71           13.39
+   VSS   1,512.5     10.50           13.12
+   VSS   2,062.5     9.87            12.34
+   VSS   2,612.5     9.12            11.40
    ====  ==========  ==============  ======================
 
 The block holds its own static drop, from its pins to its cells, within 2% per
 rail at 1.25 times peak power. That 2% is the block's share of the supply
 budget. With the pins held at the ideal supply, the measured drop at 1.25
-times peak is 0.504% on VDD and 0.524% on VSS (run 022). The drop of
+times peak is 0.505% on VDD and 0.525% on VSS (run 026). The drop of
 the chip's ring and its taps up to the pins adds to this, so the chip must
 hold its own share within what its budget leaves beyond the block's 2%, and
 feed all ten pins. Every supply wire and via of the block stays under 60% of
 the technology LEF's DC limit at 1.25 times peak current, the worst a Metal1
-rail segment beside a clock buffer at 0.651 of that allowance (``em.rpt``,
-run 022).
+rail segment beside a clock buffer at 0.653 of that allowance (``em.rpt``,
+run 026).
 
 The rows carry 59,250 decap cells between VDD and VSS (55,991
 ``sg13g2_decap_8`` of 35.5 fF and 3,259 ``sg13g2_decap_4`` of 17.9 fF at
@@ -250,16 +254,22 @@ the reference model. A write to DELAY restarts the window framing.
 ========
 
 The block carries no metal fill and no fill for density on any layer. Its
-rows are filled with the kit's plain filler cells, not decap cells. Density
+rows hold the decap cells of section 5, placed before detailed routing, and
+the kit's plain filler cells in what they leave. Density
 on every layer is left to the chip's fill, which must treat the block's
 outline as open to it and keep clear of the block's wiring by the kit's
 rules. The kit's DRC deck, run by the sign-off on the block's GDS without
-density rules, finds no violation (run 020).
+density rules, finds no violation (run 026).
 
 The sign-off's antenna check on the routed database finds no violation.
-The kit's KLayout antenna deck finds none in the GDS, and neither does a
-stricter reading of it that credits a diode only from the metal that joins
-it (``make antenna-deck`` and ``make antenna-strict``, run 020). Every net whose ratio on the routed wires came within
+The kit's KLayout antenna deck finds none in the GDS (``make
+antenna-deck``, run 026). A stricter reading of it, which credits a diode
+only from the metal that joins it (``make antenna-strict``), found none in
+release 1.0 (run 020) but finds two gate polygons in release 1.1 (run 026):
+inside the SRAM ``u_delay_line.u_branch1_ram.u_macro`` at x 725.6 um, y
+364.4 to 367.0 um, beside its pins ``A_ADDR[6]`` and ``A_BIST_ADDR[6]``, at
+a ratio of 230.9 against 200. The net behind them is the block's own and is
+not reached from outside. Every net whose ratio on the routed wires came within
 90% of its limit carries a protection diode. The block's pins carry no
 diode of the block for wiring outside it, so the chip's router must protect
 the nets that it routes to them by its own rules.
