@@ -1040,9 +1040,10 @@ typical corner of the cells and SRAMs, so it is an estimate.
    EM at 1.25 x peak, worst segment    about 20% of the LEF limit   Metal1 at 76% of the LEF limit      own EM check, run 007
                                                                     (1.27 of the allowance) on a rail
                                                                     without via stacks; TopMetal1 8%
-   Peak power, release 1.1 (mW)        about 60, 66.0 at most       61.18, typical corner, workload     sign-off power, run 022
-                                                                    peak window
-   core_clk register skew, release     0.5 at most                  0.574 (slow, routed)                own clock report, run 022
-   1.1 (ns)
+   Peak power, release 1.1 (mW)        about 60, 66.0 at most       61.29, typical corner, workload     sign-off power, run 026
+                                                                    peak window (61.18 in run 022)
+   core_clk register skew, release     0.5 at most                  0.463 (slow, routed; 0.574 before   own clock report, run 026
+   1.1 (ns)                                                         the closing stage, run 022)
+   SRAM clock lead, release 1.1 (ns)   0.3 to 0.5                   0.399 to 0.497 (slow, routed)       own clock report, run 026
    Decap, release 1.1                  rows ahead of fill           59,250 cells, 2.04 nF               decap report, run 022
    ==================================  ===========================  ==================================  ===================================
