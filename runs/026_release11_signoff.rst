@@ -99,6 +99,23 @@ Its own checks and hand-off reports passed as in the record run (EM 0.653,
 trunk widths, clock report 0.463 ns, utilization 53.55%, scan shift, reset
 check, timing and power reports).
 
+.. table:: 1 Release 1.0 (run 020) against release 1.1 (this run)
+
+   ====================================  ===============  ===============  ==============
+   Figure                                Release 1.0      Release 1.1      Target
+   ====================================  ===============  ===============  ==============
+   Peak power, typical (mW)              77.96            61.29            66.0 at most
+   Clock / sequential (mW)               22.20 / 28.29    13.80 / 19.85
+   Combinational / SRAMs (mW)            11.63 / 15.85    11.80 / 15.84
+   Slow setup (ns)                       +0.086           +0.152           +0.086
+   Fast hold (ns)                        +0.036           +0.051           +0.036
+   core_clk register skew, slow (ns)     1.548            0.463            0.5 at most
+   IR drop at peak, VDD / VSS            0.556% / 0.526%  0.404% / 0.420%
+   EM at 1.25 x peak, worst              0.486            0.653            1.0 at most
+   Cells, hold and delay cells           61,430, 1,354    62,110, 1,859
+   Utilization                           53.43%           53.55%           52 to 54%
+   ====================================  ===============  ===============  ==============
+
 3 Own checks
 ============
 
