@@ -161,7 +161,10 @@ um). The row stands in ``signoff/pending``.
 - The strict antenna reading at one SRAM (section 3); no diode was added.
 - The record and release runs were made on run 022's stages, built from an
   empty folder with routing at 8 threads, and the closing stage of this
-  run. A rebuild from an empty folder at commit 9554d41, with 8 router threads, gave stage databases byte for byte equal to run 022's up to ``5_2_droute``; its ECO and closing stages had not finished when this was committed.
+  run. Run 027 rebuilt it from an empty
+  folder at commit 9554d41 (``make route ROUTE_THREADS=8``, then ``make
+  final handoff-views``): every database, the netlist and the views came out
+  byte for byte equal, the GDS equal by ``strmcmp``.
 - The tree holds 518 ``sg13g2_buf_16`` and 1,859 hold and delay cells,
   more than release 1.0's 461 and 1,354.
 - The router opened the ``core_clk`` trunk in round 1 again; the stage
