@@ -14,7 +14,8 @@
 FLOW_BUILD    ?= build/flow
 DESIGN        ?= machakos_div
 OPENROAD      ?= openroad -threads 4 -no_init -exit
-OPENROAD_WIDE ?= openroad -threads $(ROUTE_THREADS) -no_init -exit
+# openroad_at THREADS: an OpenROAD session at a pinned thread count
+openroad_at    = openroad -threads $(1) -no_init -exit
 YOSYS         ?= yosys
 FLOW_PYTHON   ?= python3
 
@@ -142,7 +143,6 @@ REPAIR_VARS   := SETUP_MARGIN HOLD_MARGIN GROUTE_SLEW_MARGIN GROUTE_CAP_MARGIN
 
 # Routing: clock layers, global route capacity taken off each layer,
 # antenna repair
-ROUTE_THREADS      ?= 12
 CLOCK_LAYERS       ?= Metal4-TopMetal1
 CLOCK_RC_LAYERS    ?= Metal4 Metal5
 LAYER_ADJUSTMENTS  ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
@@ -300,9 +300,37 @@ UTIL_MIN      ?= 40
 UTIL_MAX      ?= 60
 CHECK_VARS    := UTIL_MIN UTIL_MAX MACRO_HALO SUPPLY_PINS SIGNAL_LAYERS PIN_LAYER
 
+# Threads of each stage. The routers, the placer and the resizer split
+# their work by thread, and the detailed router's result depends on the
+# count, so every stage has a count of its own, part of its stamp, pinned
+# to the one that built release 1.1: 4 up to the repair after the tree, 8
+# for global and detailed routing (run 022), 12 for the ECO and closing
+# stages (runs 025 and 026). Another count builds another database.
+FLOORPLAN_THREADS  ?= 4
+MACRO_THREADS      ?= 4
+PIN_THREADS        ?= 4
+SCAN_THREADS       ?= 4
+PDN_THREADS        ?= 4
+GPLACE_THREADS     ?= 4
+STITCH_THREADS     ?= 4
+RESIZE_THREADS     ?= 4
+DPLACE_THREADS     ?= 4
+CTS_THREADS        ?= 4
+SRAM_CLOCK_THREADS ?= 4
+REPAIR_THREADS     ?= 4
+GROUTE_THREADS     ?= 8
+DROUTE_THREADS     ?= 8
+ECO_THREADS        ?= 12
+CLOSE_THREADS      ?= 12
+FINAL_THREADS      ?= 4
+HANDOFF_THREADS    ?= 4
+THREAD_VARS := FLOORPLAN_THREADS MACRO_THREADS PIN_THREADS SCAN_THREADS PDN_THREADS GPLACE_THREADS STITCH_THREADS \
+               RESIZE_THREADS DPLACE_THREADS CTS_THREADS SRAM_CLOCK_THREADS REPAIR_THREADS GROUTE_THREADS \
+               DROUTE_THREADS ECO_THREADS CLOSE_THREADS FINAL_THREADS HANDOFF_THREADS
+
 FLOW_VARS := FLOW_BUILD $(KIT_VARS) $(SYNTH_VARS) $(FLOOR_VARS) $(MACRO_VARS) $(PIN_VARS) $(PDN_VARS) $(PLACE_VARS) \
              $(RESIZE_VARS) $(CORNER_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) $(ROUTED_ECO_VARS) \
-             $(CLOSE_VARS) $(FINAL_VARS) $(HANDOFF_VARS)
+             $(CLOSE_VARS) $(FINAL_VARS) $(HANDOFF_VARS) $(THREAD_VARS)
 
 # ----------------------------------------------------------------------------
 # Stamps and stage runner
@@ -339,27 +367,27 @@ COMMON_TCL := flow/common.tcl
 TIMING_TCL := flow/timing.tcl
 
 $(eval $(call flow_stamp,1_synth,flow/synth.tcl $(ABC_SCRIPT) $(RTL_FILES),$(KIT_VARS) $(SYNTH_VARS)))
-$(eval $(call flow_stamp,2_1_floorplan,$(FLOW_STAMPS)/1_synth.hash flow/floorplan.tcl $(COMMON_TCL) $(FUNC_SDC),$(FLOOR_VARS)))
-$(eval $(call flow_stamp,2_2_macros,$(FLOW_STAMPS)/2_1_floorplan.hash flow/macros.tcl $(COMMON_TCL),$(MACRO_VARS)))
-$(eval $(call flow_stamp,2_3_pins,$(FLOW_STAMPS)/2_2_macros.hash flow/pins.tcl flow/pin_order.py doc/interface.rst $(COMMON_TCL),$(PIN_VARS)))
-$(eval $(call flow_stamp,2_4_scan,$(FLOW_STAMPS)/2_3_pins.hash flow/scan.tcl $(COMMON_TCL),))
-$(eval $(call flow_stamp,2_5_pdn,$(FLOW_STAMPS)/2_4_scan.hash flow/pdn.tcl $(COMMON_TCL),$(PDN_VARS)))
-$(eval $(call flow_stamp,3_1_gplace,$(FLOW_STAMPS)/2_5_pdn.hash flow/gplace.tcl $(COMMON_TCL) $(FUNC_SDC),$(PLACE_VARS)))
-$(eval $(call flow_stamp,3_2_stitch,$(FLOW_STAMPS)/3_1_gplace.hash flow/stitch.tcl $(COMMON_TCL),$(PLACE_VARS)))
-$(eval $(call flow_stamp,3_3_resize,$(FLOW_STAMPS)/3_2_stitch.hash flow/resize.tcl $(COMMON_TCL) $(FUNC_SDC),$(PLACE_VARS) $(RESIZE_VARS)))
-$(eval $(call flow_stamp,3_4_place,$(FLOW_STAMPS)/3_3_resize.hash flow/dplace.tcl $(COMMON_TCL) $(FUNC_SDC),$(PLACE_VARS)))
-$(eval $(call flow_stamp,4_1_cts,$(FLOW_STAMPS)/3_4_place.hash flow/cts.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(CORNER_VARS) $(CTS_VARS)))
-$(eval $(call flow_stamp,4_2_sram,$(FLOW_STAMPS)/4_1_cts.hash flow/sram_clocks.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(CTS_VARS)))
-$(eval $(call flow_stamp,4_3_repair,$(FLOW_STAMPS)/4_2_sram.hash flow/repair.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(REPAIR_VARS)))
-$(eval $(call flow_stamp,5_1_groute,$(FLOW_STAMPS)/4_3_repair.hash flow/groute.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS)))
-$(eval $(call flow_stamp,5_2_droute,$(FLOW_STAMPS)/5_1_groute.hash flow/droute.tcl flow/decap.tcl flow/eco_round.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS) $(CTS_VARS) RCX_RULES))
+$(eval $(call flow_stamp,2_1_floorplan,$(FLOW_STAMPS)/1_synth.hash flow/floorplan.tcl $(COMMON_TCL) $(FUNC_SDC),$(FLOOR_VARS) FLOORPLAN_THREADS))
+$(eval $(call flow_stamp,2_2_macros,$(FLOW_STAMPS)/2_1_floorplan.hash flow/macros.tcl $(COMMON_TCL),$(MACRO_VARS) MACRO_THREADS))
+$(eval $(call flow_stamp,2_3_pins,$(FLOW_STAMPS)/2_2_macros.hash flow/pins.tcl flow/pin_order.py doc/interface.rst $(COMMON_TCL),$(PIN_VARS) PIN_THREADS))
+$(eval $(call flow_stamp,2_4_scan,$(FLOW_STAMPS)/2_3_pins.hash flow/scan.tcl $(COMMON_TCL),SCAN_THREADS))
+$(eval $(call flow_stamp,2_5_pdn,$(FLOW_STAMPS)/2_4_scan.hash flow/pdn.tcl $(COMMON_TCL),$(PDN_VARS) PDN_THREADS))
+$(eval $(call flow_stamp,3_1_gplace,$(FLOW_STAMPS)/2_5_pdn.hash flow/gplace.tcl $(COMMON_TCL) $(FUNC_SDC),$(PLACE_VARS) GPLACE_THREADS))
+$(eval $(call flow_stamp,3_2_stitch,$(FLOW_STAMPS)/3_1_gplace.hash flow/stitch.tcl $(COMMON_TCL),$(PLACE_VARS) STITCH_THREADS))
+$(eval $(call flow_stamp,3_3_resize,$(FLOW_STAMPS)/3_2_stitch.hash flow/resize.tcl $(COMMON_TCL) $(FUNC_SDC),$(PLACE_VARS) $(RESIZE_VARS) RESIZE_THREADS))
+$(eval $(call flow_stamp,3_4_place,$(FLOW_STAMPS)/3_3_resize.hash flow/dplace.tcl $(COMMON_TCL) $(FUNC_SDC),$(PLACE_VARS) DPLACE_THREADS))
+$(eval $(call flow_stamp,4_1_cts,$(FLOW_STAMPS)/3_4_place.hash flow/cts.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(CORNER_VARS) $(CTS_VARS) CTS_THREADS))
+$(eval $(call flow_stamp,4_2_sram,$(FLOW_STAMPS)/4_1_cts.hash flow/sram_clocks.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(CTS_VARS) SRAM_CLOCK_THREADS))
+$(eval $(call flow_stamp,4_3_repair,$(FLOW_STAMPS)/4_2_sram.hash flow/repair.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(REPAIR_VARS) REPAIR_THREADS))
+$(eval $(call flow_stamp,5_1_groute,$(FLOW_STAMPS)/4_3_repair.hash flow/groute.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS) GROUTE_THREADS))
+$(eval $(call flow_stamp,5_2_droute,$(FLOW_STAMPS)/5_1_groute.hash flow/droute.tcl flow/decap.tcl flow/eco_round.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC),$(ROUTE_VARS) $(REPAIR_VARS) $(ECO_VARS) $(CTS_VARS) RCX_RULES DROUTE_THREADS))
 $(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl flow/eco_round.tcl flow/shift_hold.tcl \
-    flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES))
+    flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES ECO_THREADS))
 $(eval $(call flow_stamp,5_4_close,$(FLOW_STAMPS)/5_3_eco.hash flow/close.tcl flow/eco.tcl flow/eco_round.tcl flow/shift_hold.tcl \
-    flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(CLOSE_VARS) $(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES))
-$(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_4_close.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS) DECAP_CELLS))
+    flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(CLOSE_VARS) $(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES CLOSE_THREADS))
+$(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_4_close.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS) DECAP_CELLS FINAL_THREADS))
 $(eval $(call flow_stamp,7_handoff,$(FLOW_STAMPS)/6_final.hash flow/handoff.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) \
-    $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER),$(FINAL_VARS) $(CORNER_VARS) $(HANDOFF_VARS) RC_CORNER_SCALES))
+    $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER),$(FINAL_VARS) $(CORNER_VARS) $(HANDOFF_VARS) RC_CORNER_SCALES HANDOFF_THREADS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -369,63 +397,63 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/1_synth.hash
 	$(call flow_run,1_synth,$(YOSYS) -c flow/synth.tcl)
 
 $(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_STAMPS)/2_1_floorplan.hash $(FLOW_BUILD)/1_synth.v
-	$(call flow_run,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call flow_run,2_1_floorplan,$(call openroad_at,$(FLOORPLAN_THREADS)) flow/floorplan.tcl)
 
 $(FLOW_BUILD)/2_2_macros.odb: $(FLOW_STAMPS)/2_2_macros.hash $(FLOW_BUILD)/2_1_floorplan.odb
-	$(call flow_run,2_2_macros,$(OPENROAD) flow/macros.tcl)
+	$(call flow_run,2_2_macros,$(call openroad_at,$(MACRO_THREADS)) flow/macros.tcl)
 
 $(FLOW_BUILD)/2_3_pins.odb: $(FLOW_STAMPS)/2_3_pins.hash $(FLOW_BUILD)/2_2_macros.odb
 	@$(FLOW_PYTHON) flow/pin_order.py doc/interface.rst $(FLOW_BUILD)/pin_order.txt
-	$(call flow_run,2_3_pins,$(OPENROAD) flow/pins.tcl)
+	$(call flow_run,2_3_pins,$(call openroad_at,$(PIN_THREADS)) flow/pins.tcl)
 
 $(FLOW_BUILD)/2_4_scan.odb: $(FLOW_STAMPS)/2_4_scan.hash $(FLOW_BUILD)/2_3_pins.odb
-	$(call flow_run,2_4_scan,$(OPENROAD) flow/scan.tcl)
+	$(call flow_run,2_4_scan,$(call openroad_at,$(SCAN_THREADS)) flow/scan.tcl)
 
 $(FLOW_BUILD)/2_5_pdn.odb: $(FLOW_STAMPS)/2_5_pdn.hash $(FLOW_BUILD)/2_4_scan.odb
-	$(call flow_run,2_5_pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call flow_run,2_5_pdn,$(call openroad_at,$(PDN_THREADS)) flow/pdn.tcl)
 
 $(FLOW_BUILD)/3_1_gplace.odb: $(FLOW_STAMPS)/3_1_gplace.hash $(FLOW_BUILD)/2_5_pdn.odb
-	$(call flow_run,3_1_gplace,$(OPENROAD) flow/gplace.tcl)
+	$(call flow_run,3_1_gplace,$(call openroad_at,$(GPLACE_THREADS)) flow/gplace.tcl)
 
 $(FLOW_BUILD)/3_2_stitch.odb: $(FLOW_STAMPS)/3_2_stitch.hash $(FLOW_BUILD)/3_1_gplace.odb
-	$(call flow_run,3_2_stitch,$(OPENROAD) flow/stitch.tcl)
+	$(call flow_run,3_2_stitch,$(call openroad_at,$(STITCH_THREADS)) flow/stitch.tcl)
 
 $(FLOW_BUILD)/3_3_resize.odb: $(FLOW_STAMPS)/3_3_resize.hash $(FLOW_BUILD)/3_2_stitch.odb
-	$(call flow_run,3_3_resize,$(OPENROAD) flow/resize.tcl)
+	$(call flow_run,3_3_resize,$(call openroad_at,$(RESIZE_THREADS)) flow/resize.tcl)
 
 $(FLOW_BUILD)/3_4_place.odb: $(FLOW_STAMPS)/3_4_place.hash $(FLOW_BUILD)/3_3_resize.odb
-	$(call flow_run,3_4_place,$(OPENROAD) flow/dplace.tcl)
+	$(call flow_run,3_4_place,$(call openroad_at,$(DPLACE_THREADS)) flow/dplace.tcl)
 
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_STAMPS)/4_1_cts.hash $(FLOW_BUILD)/3_4_place.odb
-	$(call flow_run,4_1_cts,$(OPENROAD) flow/cts.tcl)
+	$(call flow_run,4_1_cts,$(call openroad_at,$(CTS_THREADS)) flow/cts.tcl)
 
 $(FLOW_BUILD)/4_2_sram.odb: $(FLOW_STAMPS)/4_2_sram.hash $(FLOW_BUILD)/4_1_cts.odb
-	$(call flow_run,4_2_sram,$(OPENROAD) flow/sram_clocks.tcl)
+	$(call flow_run,4_2_sram,$(call openroad_at,$(SRAM_CLOCK_THREADS)) flow/sram_clocks.tcl)
 
 $(FLOW_BUILD)/4_3_repair.odb: $(FLOW_STAMPS)/4_3_repair.hash $(FLOW_BUILD)/4_2_sram.odb
-	$(call flow_run,4_3_repair,$(OPENROAD) flow/repair.tcl)
+	$(call flow_run,4_3_repair,$(call openroad_at,$(REPAIR_THREADS)) flow/repair.tcl)
 
 $(FLOW_BUILD)/5_1_groute.odb: $(FLOW_STAMPS)/5_1_groute.hash $(FLOW_BUILD)/4_3_repair.odb
-	$(call flow_run,5_1_groute,$(OPENROAD_WIDE) flow/groute.tcl)
+	$(call flow_run,5_1_groute,$(call openroad_at,$(GROUTE_THREADS)) flow/groute.tcl)
 
 $(FLOW_BUILD)/5_2_droute.odb: $(FLOW_STAMPS)/5_2_droute.hash $(FLOW_BUILD)/5_1_groute.odb
-	$(call flow_run,5_2_droute,$(OPENROAD_WIDE) flow/droute.tcl)
+	$(call flow_run,5_2_droute,$(call openroad_at,$(DROUTE_THREADS)) flow/droute.tcl)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/5_3_eco.hash $(FLOW_BUILD)/5_2_droute.odb
-	$(call flow_run,5_3_eco,$(OPENROAD_WIDE) flow/eco.tcl)
+	$(call flow_run,5_3_eco,$(call openroad_at,$(ECO_THREADS)) flow/eco.tcl)
 
 FINAL_DIR := $(FLOW_BUILD)/final
 
 $(FLOW_BUILD)/5_4_close.odb: $(FLOW_STAMPS)/5_4_close.hash $(FLOW_BUILD)/5_3_eco.odb
-	$(call flow_run,5_4_close,$(OPENROAD_WIDE) flow/close.tcl)
+	$(call flow_run,5_4_close,$(call openroad_at,$(CLOSE_THREADS)) flow/close.tcl)
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/6_final.hash $(FLOW_BUILD)/5_4_close.odb
 	@mkdir -p $(FINAL_DIR)
-	$(call flow_run,6_final,$(OPENROAD) flow/final.tcl)
+	$(call flow_run,6_final,$(call openroad_at,$(FINAL_THREADS)) flow/final.tcl)
 	$(call flow_run,6_stream,$(KLAYOUT) -zz -r flow/stream.py)
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_VIEW = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) $(OPENROAD) flow/handoff.tcl
+HANDOFF_VIEW = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) $(call openroad_at,$(HANDOFF_THREADS)) flow/handoff.tcl
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/7_handoff.hash $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(HANDOFF_DIR)
