@@ -219,7 +219,7 @@ xcheck-netlist:
 
 # Each check must fail on a bad copy of its input
 own-checks-selftest: em-check-selftest trunk-widths-selftest clock-report-selftest utilization-selftest \
-                     scan-shift-selftest
+                     scan-shift-selftest metal-eco-selftest
 
 # One TopMetal1 segment of VDD raised to 0.5 A, and a line that is not CSV
 em-check-selftest:
@@ -236,6 +236,26 @@ em-check-selftest:
 	grep "^EM_CHECK FAIL" $(CHECKS)/em_bad/em_check.log | grep -q "VDD TopMetal1"
 	! $(OPENROAD) -python scripts/em_check.py $(CHECKS)/em_unread --lef $(TECH_LEF) > $(CHECKS)/em_unread/em_check.log
 	grep -q "^EM_CHECK FAIL unreadable line 5" $(CHECKS)/em_unread/em_check.log
+
+# The metal-only ECO stage on the closed database, with an edit list that
+# names no pin and with a spacing margin that no jumper meets
+METAL_CASES := tests/cases/metal_eco
+METAL_STAGE  = openroad -python -no_init flow/metal_eco.py
+.PHONY: metal-eco-selftest
+metal-eco-selftest:
+	test -f $(FLOW_BUILD)/5_4_close.odb
+	rm -rf $(CHECKS)/metal_bad
+	for bad in no_pin no_room; do \
+	    mkdir -p $(CHECKS)/metal_bad/$$bad/reports && \
+	    ln -s $(abspath $(FLOW_BUILD))/5_4_close.odb $(CHECKS)/metal_bad/$$bad/5_4_close.odb || exit 1; \
+	done
+	! $(FLOW_ENV) FLOW_BUILD=$(CHECKS)/metal_bad/no_pin METAL_EDITS=$(METAL_CASES)/no_pin.txt \
+	    $(METAL_STAGE) > $(CHECKS)/metal_bad/no_pin.log 2>&1
+	grep -q "^METAL_ECO FAIL edit line 6: no connected pin A_ADDR\[12\]" $(CHECKS)/metal_bad/no_pin.log
+	! $(FLOW_ENV) FLOW_BUILD=$(CHECKS)/metal_bad/no_room METAL_EDITS=$(METAL_CASES)/no_room.txt METAL_SPACING_MARGIN=5 \
+	    $(METAL_STAGE) > $(CHECKS)/metal_bad/no_room.log 2>&1
+	grep -q "^METAL_ECO FAIL .*: no jumper fits" $(CHECKS)/metal_bad/no_room.log
+	test ! -e $(CHECKS)/metal_bad/no_pin/5_5_metal.odb && test ! -e $(CHECKS)/metal_bad/no_room/5_5_metal.odb
 
 # The trunk rule set back to default width, and the placed database
 trunk-widths-selftest:

@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-load_stage 5_4_close
+load_stage 5_5_metal
 set block [ord::get_db_block]
 set final $build/final
 

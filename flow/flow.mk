@@ -280,6 +280,14 @@ CLOSE_SETUP_TARGET ?= 0.10
 CLOSE_VARS         := CLOSE_ROUNDS CLOSE_BALANCE CLOSE_SKEW_TARGET CLOSE_STAGE_SPREAD CLOSE_SETUP_FLOOR CLOSE_CAP_MARGIN \
                       CLOSE_SETUP_TARGET
 
+# Metal-only ECO (metal_eco.py) on the closed database: routing edits from
+# METAL_EDITS, each new shape kept METAL_SPACING_MARGIN (um) over the layer's
+# spacing from other nets, and jumper bridges tried at METAL_JUMPER_SPANS (um)
+METAL_EDITS          ?= flow/metal_edits.txt
+METAL_SPACING_MARGIN ?= 0.05
+METAL_JUMPER_SPANS   ?= 1.44 1.92 0.96 2.40
+METAL_VARS           := METAL_EDITS METAL_SPACING_MARGIN METAL_JUMPER_SPANS
+
 # Final database, parasitics and stream
 FILL_CELLS    ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES     ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -330,7 +338,7 @@ THREAD_VARS := FLOORPLAN_THREADS MACRO_THREADS PIN_THREADS SCAN_THREADS PDN_THRE
 
 FLOW_VARS := FLOW_BUILD $(KIT_VARS) $(SYNTH_VARS) $(FLOOR_VARS) $(MACRO_VARS) $(PIN_VARS) $(PDN_VARS) $(PLACE_VARS) \
              $(RESIZE_VARS) $(CORNER_VARS) $(CTS_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(ECO_VARS) $(ROUTED_ECO_VARS) \
-             $(CLOSE_VARS) $(FINAL_VARS) $(HANDOFF_VARS) $(THREAD_VARS)
+             $(CLOSE_VARS) $(METAL_VARS) $(FINAL_VARS) $(HANDOFF_VARS) $(THREAD_VARS)
 
 # ----------------------------------------------------------------------------
 # Stamps and stage runner
@@ -385,7 +393,8 @@ $(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl flo
     flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES ECO_THREADS))
 $(eval $(call flow_stamp,5_4_close,$(FLOW_STAMPS)/5_3_eco.hash flow/close.tcl flow/eco.tcl flow/eco_round.tcl flow/shift_hold.tcl \
     flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(CLOSE_VARS) $(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES CLOSE_THREADS))
-$(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_4_close.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS) DECAP_CELLS FINAL_THREADS))
+$(eval $(call flow_stamp,5_5_metal,$(FLOW_STAMPS)/5_4_close.hash flow/metal_eco.py $(METAL_EDITS) $(SC_LEF) $(MACRO_LEFS),$(METAL_VARS)))
+$(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_5_metal.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS) DECAP_CELLS FINAL_THREADS))
 $(eval $(call flow_stamp,7_handoff,$(FLOW_STAMPS)/6_final.hash flow/handoff.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) \
     $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER),$(FINAL_VARS) $(CORNER_VARS) $(HANDOFF_VARS) RC_CORNER_SCALES HANDOFF_THREADS))
 
@@ -447,7 +456,11 @@ FINAL_DIR := $(FLOW_BUILD)/final
 $(FLOW_BUILD)/5_4_close.odb: $(FLOW_STAMPS)/5_4_close.hash $(FLOW_BUILD)/5_3_eco.odb
 	$(call flow_run,5_4_close,$(call openroad_at,$(CLOSE_THREADS)) flow/close.tcl)
 
-$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/6_final.hash $(FLOW_BUILD)/5_4_close.odb
+# An edit list without edits copies the closed database
+$(FLOW_BUILD)/5_5_metal.odb: $(FLOW_STAMPS)/5_5_metal.hash $(FLOW_BUILD)/5_4_close.odb
+	$(call flow_run,5_5_metal,openroad -python -no_init flow/metal_eco.py)
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/6_final.hash $(FLOW_BUILD)/5_5_metal.odb
 	@mkdir -p $(FINAL_DIR)
 	$(call flow_run,6_final,$(call openroad_at,$(FINAL_THREADS)) flow/final.tcl)
 	$(call flow_run,6_stream,$(KLAYOUT) -zz -r flow/stream.py)
@@ -472,7 +485,7 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/7_handoff.hash $(FINAL_DIR)/$(DESIG
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn gplace place cts groute route eco close final handoff-views check-floorplan flow-times flow-clean
+.PHONY: synth floorplan pdn gplace place cts groute route eco close metal final handoff-views check-floorplan flow-times flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pins.odb
@@ -484,6 +497,7 @@ groute: $(FLOW_BUILD)/5_1_groute.odb
 route: $(FLOW_BUILD)/5_2_droute.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 close: $(FLOW_BUILD)/5_4_close.odb
+metal: $(FLOW_BUILD)/5_5_metal.odb
 final: $(FINAL_DIR)/$(DESIGN).gds
 
 handoff-views: $(HANDOFF_DIR)/$(DESIGN).gds
