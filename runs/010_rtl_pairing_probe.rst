@@ -78,3 +78,12 @@ from; it goes into the next pass, which then drops the pending row of the
 check. Timing, scan insertion, equivalence and gate simulation were not run
 on the netlist of B. ``-nofsm`` with the early memory map alone, a smaller
 alternative to the single-bit split, was not run.
+
+Outcome
+=======
+
+The change of B went into ``flow/synth.tcl`` with commit b1041fb, which
+maps register arrays to flip-flops after ``proc`` and keeps single-bit
+flip-flops. The register match of the rtl check passes on that synthesis.
+Run 013, the first whole sign-off after it, passed the check in full
+(``PASS  rtl  7 of 7 items passed``).

@@ -78,3 +78,33 @@ of 0.445 on VDD and 0.485 on VSS), IR drop (VDD 0.556%, VSS 0.526% at
 peak), trunk widths, the clock report (every SRAM 0.370 to 0.457 ns early
 at the slow corner, port registers within 0.415 ns of the core_clk mean),
 utilization 53.43%, scan shift through 8 chains and the four-state reset.
+
+ECO stage as signed off
+=======================
+
+With this run the ECO stage had closed what runs 013 to 016 left open, each
+change on a report:
+
+- It reads the SDC again after each extraction, so its port budgets take
+  sign-off's reference pin (run 014, -0.210 ns setup from ``host_ready``).
+- It puts delay cells in front of endpoints that miss hold on the
+  extraction (run 015, one endpoint at -0.007 ns that the repair, on its
+  own estimate, read as met).
+- It moves an SRAM's clock buffer up its tree when no trim is left (run
+  015, the estimate SRAM 0.160 ns early).
+- Nets across an SRAM take a buffer at their driver, and those across the
+  weight SRAM, where such buffers held the router over the macro's pin edge
+  in runs 014 and 016, take a larger driver or a buffer at the driver only
+  (run 016, ten slew and capacitance pins on seven such nets).
+
+A detailed route in a new session takes up only the changed nets, so the
+stage takes about 20 minutes here (1,144 s in this run), three rounds of
+edits and routing included.
+
+Left as they are
+================
+
+A delay cell sits on the scan input of ``u_fft_buffers.capture[443]``. Scan
+shift passes with it. The flow's own report counts antenna diodes as fanout
+and shows 18 and 11 on two level-7 clock buffers. The sign-off's clock item
+does not count diodes and passes.

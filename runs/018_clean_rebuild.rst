@@ -96,3 +96,16 @@ Not run
 
 DRC of the sign-off does not check density. No timing or power figure was
 taken at another thread count than 12.
+
+Outline at this area
+====================
+
+The routed standard-cell area of this run is 983,436 um² (61,387 cells
+without fill), and the macros take 1,610,339 um². The outline that gives
+53% with these is 2,764 x 1,843 um at exactly 3:2, or 2,750 x 1,852 um with
+the die width kept a multiple of the 550 um supply pin spacing (own
+utilization check). The outline of the flow, 2,750 x 1,838 um, gives
+53.43%, inside the band of 52 to 54%. It is the outline fixed at RTL
+freeze. The specification's limits hold the die area to it
+(``die_area_um2``, 5,054,500 um² in this run), and the floorplan check
+fails on any other die or outline setting.
