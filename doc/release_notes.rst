@@ -1,0 +1,303 @@
+.. ===========================================================================
+.. release_notes.rst
+.. Releases of Machakos-DIV and what each changed
+.. ===========================================================================
+
+============================
+Machakos-DIV release notes
+============================
+
+1 Releases
+==========
+
+A release of Machakos-DIV is one commit, the commit at which the sign-off
+under its release bars (``--release``) gave SIGNOFF PASS on a build of that
+commit's design and flow. Table 1.1 lists the releases.
+
+.. table:: 1.1 Releases
+
+   =======  =======  ============================  =========================  ===============================================
+   Release  Commit   Build                         Sign-off                   Content
+   =======  =======  ============================  =========================  ===============================================
+   1.0      b8e34ae  run 020, from an empty        run 020, SIGNOFF PASS,     hand-off views, antenna diodes, fixed outline
+                     folder at d27efbe             31 passed
+   1.1      9554d41  run 022 to the ECO stage,     run 026, SIGNOFF PASS,     clock gates, balanced ``core_clk`` tree, decap,
+                     closing stage of run 026      31 passed                  closing stage
+   =======  =======  ============================  =========================  ===============================================
+
+Table 1.2 compares the releases. Each figure comes from the release's
+sign-off run and own checks (runs 020 and 021 for release 1.0, run 026 for
+release 1.1).
+
+.. table:: 1.2 Release 1.0 and release 1.1
+
+   ====================================  ==================  ==================  ==============
+   Figure                                Release 1.0         Release 1.1         Target
+   ====================================  ==================  ==================  ==============
+   Peak power, typical (mW)              77.96               61.29               66.0 at most
+   Clock network (mW)                    22.20               13.80
+   Flip-flops (mW)                       28.29               19.85
+   Logic (mW)                            11.63               11.80
+   SRAMs (mW)                            15.85               15.84
+   Flip-flops on the free core_clk       4,896               2,154
+   Clock gates                           3                   14
+   core_clk register skew, slow (ns)     1.548               0.463               0.5 at most
+   Port registers from the mean (ns)     0.414               0.181               0.5 at most
+   Slow setup (ns)                       +0.086              +0.152              +0.086
+   Fast hold (ns)                        +0.036              +0.051              +0.036
+   Cells without fill and decap          61,430              62,110
+   Tree ``sg13g2_buf_16`` (core_clk)     461                 518
+   Tree ``sg13g2_buf_4`` (core_clk)      1,069               1,019
+   Hold and delay cells                  1,354               1,859
+   Utilization, routed                   53.43%              53.55%              52 to 54%
+   IR drop at 1.25 x peak, VDD / VSS     0.695% / 0.658%     0.505% / 0.525%     2% at most
+   EM, worst at 1.25 x peak              0.486 (VSS Metal1)  0.653 (VDD Metal1)  1.0 at most
+   Decap                                 none                2.04 nF
+   ====================================  ==================  ==================  ==============
+
+The power figures rest on the typical corner of the cells and SRAMs and are
+estimates.
+
+2 Release 1.0
+=============
+
+2.1 Release commit
+------------------
+
+Release 1.0 is commit b8e34ae. Run 020 (`runs/020_release.rst
+<../runs/020_release.rst>`_) rebuilt the block from an empty build folder at
+commit d27efbe, with 0 router markers, and its hand-off views passed their
+check. The commits from d27efbe to b8e34ae change documents only, so
+b8e34ae holds the same design, flow and sign-off files. The sign-off
+refuses ``--release`` and ``--record`` in one run, so the build was signed
+off by two runs on the same build folder. ``make signoff
+SIGNOFF_ARGS="--record -j 14"`` gave SIGNOFF PASS (30 passed, every own
+check passing) and renewed ``runs/signoff.csv``. ``signoff run --release``
+at commit b8e34ae, in a clean checkout, gave SIGNOFF PASS with 31 passed and
+``signoff/pending`` empty. The two ran side by side, so the release run's
+record item compared with run 018's record, and all 22 figures were within
+2%. Table 2.1 gives the commits around the release.
+
+.. table:: 2.1 Commits around release 1.0
+
+   =======  =====================================================================
+   Commit   Content
+   =======  =====================================================================
+   d27efbe  design and flow of the release, built by run 020
+   b8e34ae  README at run 020, the commit of the release run of the sign-off
+   56ffc87  ``runs/signoff.csv`` renewed by the recording run
+   b2305d4  the sign-off written into the README, the integration notes, run
+            020's record and the runs table
+   =======  =====================================================================
+
+Commit b2305d4 records the release after its sign-off had run and is not a
+release of its own. From d27efbe to b2305d4 only documents, the layout
+picture and ``runs/signoff.csv`` changed, so b2305d4 builds the same block.
+Earlier READMEs named it as the commit from which release 1.0 is rebuilt,
+and runs 021 and 024 rebuilt release 1.0 from it with ``make final`` from
+an empty build folder (run 021 at 8 router threads, the final database equal
+to run 020's in every figure read).
+
+2.2 Changes
+-----------
+
+Release 1.0 is the block as first signed off in runs 017 and 018, with the
+changes of run 020. Run 017 ran the ECO stage and the sign-off on the routed
+database of run 015 and was the first sign-off to pass. Run 018 then ran
+``make signoff`` at commit cba2b82 from an empty build folder, from
+synthesis through the ECO stage ``5_3_eco`` to GDS and the whole sign-off in
+both modes, in 2 h 20 min on this machine. Its verdict was SIGNOFF PASS with
+``signoff/pending`` empty, every own check passed, and its stage databases
+and final netlist are byte for byte those of run 017. The changes of the ECO
+stage that closed runs 013 to 016 are listed in run 017's record.
+
+The following were closed in release 1.0:
+
+- the outline, fixed in the limits at 2,750 x 1,838 um (``die_area_um2``)
+- antenna protection of every net above 90% of its limit (41 nets took a
+  diode in run 020's first ECO round, and none was left after it)
+- the latency at the nominal rate, 184,201 cycles at one pair every 160
+  cycles
+- the hand-off views and reports
+
+The RTL is that of the freeze at commit 1a42ef3 (Machakos-DIV
+specification, section 1), and ``rtl/`` is unchanged from the freeze to
+b8e34ae. No run up to release 1.0 called for an RTL change. The bench, gate
+simulation, equivalence, structure, crossings and the RTL match pass.
+
+2.3 Sign-off and hand-off
+-------------------------
+
+Slow setup is +0.086 ns, hold +0.036 ns and peak power 77.96 mW (run 020).
+``make antenna-deck`` and ``make antenna-strict`` pass on its GDS. The three
+nets that broke the strict reading in run 018 carry diodes in this release.
+
+The hand-off of release 1.0 is the GDS, netlist, abstract, Liberty models
+of ``func`` at the slow and fast corners, SPEF per corner, SDC of ``func``
+and ``shift`` per corner, and the EM, IR, trunk-width, timing, clock and
+power reports, all built by ``make handoff`` into ``build/handoff``
+(Machakos-DIV integration notes, section 2). The abstract and the two
+models were committed in ``handoff/``.
+
+The timing models of release 1.0 read hold up to 26.5 ps better than the
+flat netlist, because they took every input at an ideal edge. Run 024 wrote
+them again from the same database with each input at the slew of its
+``sg13g2_buf_2``, within -1.5 to +1.6 ps of the flat port slacks. Of the
+sign-off only its rebuilt item was run on those models (run 021). The
+models of release 1.1 are written the same way.
+
+2.4 Weak points
+---------------
+
+These points were open at release 1.0, each left as it was:
+
+- Buffers on nets across the weight SRAM held the detailed router on
+  TopMetal1 markers over the macro's pin edge (x 1,095 to 1,161 um, y 369
+  to 377 um) in runs 014 and 016. The global router counts three or four
+  TopMetal1 tracks over the macro in a 7.2 um GCell where two wires of
+  1.64 um width and spacing fit, so the ECO round's global route gave new
+  nets crossings that the detailed router had no room for (run 019).
+  ``CROSSING_CLOSED_MACROS`` closes TopMetal1 over the named macros to each
+  round's global route, and with the weight SRAM named a scratch ECO stage
+  routed with no marker (run 019). The setting is empty by default, and the
+  ECO stage sizes those drivers instead (run 017), because the release build
+  was not run with it.
+- ``repair_timing`` judges hold on its own estimate. In run 015 it read as
+  met an endpoint that missed hold by 0.007 ns on the extraction. The ECO
+  stage puts delay cells on endpoints that miss hold on the extraction
+  instead, and the cause inside the resizer was not traced.
+- A delay cell on a scan input and the fanout that the flow's own report
+  gives two clock buffers, both seen in run 017 and neither a sign-off
+  miss, are described in run 017's record.
+
+3 Release 1.1
+=============
+
+3.1 Release commit
+------------------
+
+Release 1.1 is commit 9554d41. The recording run, ``make signoff
+SIGNOFF_ARGS="--record -j 14"`` at commit c9e3ff6 on the build of run 026,
+gave SIGNOFF PASS (30 passed, every own check passing) and renewed
+``runs/signoff.csv``, which was committed as 9554d41. ``make signoff
+SIGNOFF_ARGS="--release -j 14"`` at that commit, on the same build, gave
+SIGNOFF PASS with 31 passed, the record within its bars and every own check
+passing again (`runs/026_release11_signoff.rst
+<../runs/026_release11_signoff.rst>`_). Commit 68ece22 then brought the
+README, the integration notes, the layout picture and the runs table to run
+026.
+
+3.2 Changes
+-----------
+
+Release 1.0 took 77.96 mW in the workload's peak window, and a flip-flop on
+the free clock cost about 5 uW whether or not its data changed, against
+0.01 uW behind a closed gate (run 021). Release 1.1 recovers power through
+the clock network, with a limit of 66.0 mW and a ``core_clk`` register skew
+of at most 0.5 ns (Machakos-DIV specification, sections 7.2 and 8). It
+brings:
+
+- 11 new clock gates on register groups that load in a small share of the
+  peak window (Machakos-DIV specification, table 4.2);
+- a ``core_clk`` tree with its trunk buffers 400 um apart and no dummy
+  loads, whose early subtrees are delayed into a skew window after the tree,
+  on every routed round's extraction and once more in the closing stage;
+- 59,250 decap cells (2.04 nF) in the row gaps ahead of plain fill;
+- timing models characterised at the driven input edge (run 024);
+- the closing stage ``5_4_close`` after the ECO stage (Machakos-DIV
+  implementation flow, section 12.3).
+
+Table 3.1 lists the runs of the release.
+
+.. table:: 3.1 Runs of release 1.1
+
+   ===  =======================================================================
+   Run  Result
+   ===  =======================================================================
+   022  release 1.1 from an empty build folder at 8 router threads and 12 in
+        the ECO stage, which stopped on its round limit, so the sign-off
+        missed hold by 0.0038 ns at the weight SRAM's ``A_DIN[23]`` and
+        capacitance by 0.12 fF at an FFT buffer SRAM's ``A_DOUT[49]``
+   023  trial of the new clock stage and decap on the release 1.0 RTL,
+        stopped in its second routed round
+   024  timing models at driven inputs, on release 1.0's database
+   025  the closing stage on run 022's ECO database, with one clock balance
+        at the routed cell delay, SRAM trims on the leads that result, then
+        hold cells and buffers with the SRAM outputs read 8% under their
+        limit (register skew 0.574 to 0.463 ns)
+   026  the closing stage with a slow setup target of +0.10 ns (setup +0.064
+        to +0.152 ns), and the release's sign-off
+   027  release 1.1 rebuilt from an empty build folder (section 3.4)
+   ===  =======================================================================
+
+3.3 Results
+-----------
+
+Every target of the release is met (table 1.2). Peak power fell from 77.96
+to 61.29 mW, the ``core_clk`` register skew at the slow corner from 1.548 to
+0.463 ns, every SRAM lead lies within 0.399 to 0.497 ns, and slow setup
+(+0.152 ns) and fast hold (+0.051 ns) are above release 1.0's figures.
+
+The power fell where the plan put it. The adaptive engine's gated groups
+take 0.16 to 3.0 uW a flip-flop instead of about 5, and the clock tree about
+8.4 mW less, mostly in its gated leaves. The tree did not get smaller. Each
+gated group's subtree has trunks of its own, and the balance added 108
+``sg13g2_buf_2`` chain cells to the ``core_clk`` tree. Hold cells rose by
+505, many on the crossings, whose 0.35 ns hold uncertainty a balanced tree
+does not remove, so the aim of fewer hold cells and tree buffers was not
+met. The worst EM ratio rose from 0.486 to 0.653, at one Metal1 rail
+segment of 0.44 um beside a clock buffer, while the total current fell, and
+it stays under the allowance.
+
+``make antenna-strict`` passed on release 1.0's GDS but finds two gate
+polygons inside ``u_delay_line.u_branch1_ram.u_macro`` on release 1.1's, at
+x 725.6 um, y 364.4 to 367.0 um, beside its pins ``A_ADDR[6]`` and
+``A_BIST_ADDR[6]``, at a ratio of 230.9 against 200 (run 026). The kit's
+reading and the sign-off's antenna check pass. A diode at that pin is the
+expected fix. It was not made, since it would have called for another
+routed round and sign-off after the release run, and the reading stands in
+``signoff/pending``. In every run of the closing stage the router's
+incremental pass of its first round left the ``core_clk`` trunk without its
+Metal2 run from the pin, with no marker. The stage finds such nets in its
+extraction and routes them again, and why the router opens the net was not
+traced.
+
+3.4 Rebuild
+-----------
+
+The signed-off build is run 022's build from an empty folder up to the ECO
+stage, with the closing stage of run 026 on it. Run 027 (`runs/027_release11_rebuild.rst
+<../runs/027_release11_rebuild.rst>`_) rebuilt it from an empty folder at
+commit 9554d41 with ``make route ROUTE_THREADS=8`` and then ``make final
+handoff-views``. Every stage database, the netlist and the views are byte
+for byte those signed off, and the GDS is equal by ``strmcmp`` (its time
+stamps differ). The sign-off was not run on that rebuild.
+
+The detailed router's result depends on its thread count, so since commit
+600ef4f every flow stage has a thread count of its own in ``flow/flow.mk``,
+part of the stage's stamp and set to the count that built release 1.1.
+``make signoff`` at a clean checkout therefore needs no variable on the
+command line to build release 1.1's stage databases, and
+``ROUTE_THREADS`` is gone. Table 3.2 gives the counts. No rebuild with
+these settings is recorded as a run yet.
+
+.. table:: 3.2 Thread counts of the flow stages
+
+   ================================  ============================================  =======
+   Stages                            Settings                                      Threads
+   ================================  ============================================  =======
+   floorplan to the repair after     ``FLOORPLAN_THREADS`` ... ``REPAIR_THREADS``  4
+   the clock tree
+   global and detailed routing       ``GROUTE_THREADS``, ``DROUTE_THREADS``        8
+   ECO and closing stages            ``ECO_THREADS``, ``CLOSE_THREADS``            12
+   final database and hand-off       ``FINAL_THREADS``, ``HANDOFF_THREADS``        4
+   ================================  ============================================  =======
+
+4 Release 1.2
+=============
+
+Release 1.2 is a metal-only ECO on the frozen base of release 1.1. The
+base keeps release 1.1's RTL and flow scripts as they are, so that make
+rebuilds its databases (section 3.4), and the ECO changes only the metal
+layers of those databases. Its sign-off figures will be added when its runs
+finish.
