@@ -93,10 +93,10 @@ record item compared with run 018's record, and all 22 figures were within
 Commit b2305d4 records the release after its sign-off had run and is not a
 release of its own. From d27efbe to b2305d4 only documents, the layout
 picture and ``runs/signoff.csv`` changed, so b2305d4 builds the same block.
-Earlier READMEs named it as the commit from which release 1.0 is rebuilt,
-and runs 021 and 024 rebuilt release 1.0 from it with ``make final`` from
-an empty build folder (run 021 at 8 router threads, the final database equal
-to run 020's in every figure read).
+Earlier READMEs named it as the commit from which release 1.0 is rebuilt.
+Runs 021 and 024 read release 1.0 on databases that ``make final`` built
+from it in an empty build folder (run 021 at 8 router threads, its final
+database equal to run 020's in every figure read).
 
 2.2 Changes
 -----------
