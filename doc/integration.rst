@@ -284,3 +284,36 @@ the SPEF. The reset paths from ``core_rst_n`` and ``reg_rst_n`` are bounded
 by a maximum delay that no model constraint can express, so they must be
 timed on the netlist as well. The models expect the input edges of a
 ``sg13g2_buf_2`` (section 2).
+
+11 Metal-only ECOs
+==================
+
+From release 1.2 the block's base layers are frozen at release 1.1: wells,
+active, poly, implants, contacts and every other layer under Metal1, and
+with them the placement of every instance. The supply grid, TopMetal2 and
+TopVia2 are frozen as well. A metal-only ECO changes signal wiring and vias
+on Metal1 to TopMetal1 and nothing else.
+
+An edit is a line of ``flow/metal_edits.txt`` that names an instance pin, a
+layer and a bound. The stage ``5_5_metal`` finds the net from the pin, makes
+the edit on the closed database of stage ``5_4_close``, and writes
+``build/flow/5_5_metal.odb``, from which ``make final`` and ``make handoff``
+write the GDS and the views as before. Its report
+``build/flow/reports/5_5_metal.rpt`` lists each gate's antenna ratio before
+and after the edit. The edit of release 1.2 takes two connections of the
+address net ``A_ADDR[7]`` of ``u_delay_line.u_branch1_ram.u_macro`` off
+Metal3 (flow README, section 12.4).
+
+``make base-layers`` compares the GDS after the stage with the GDS of the
+closed database, streamed by the same final stage, by XOR of every layer
+under Metal1 that the kit's layer map names, and compares the instance
+lists of the two databases (name, master, location, orientation and
+placement status). Any difference, or a layer or file that cannot be read,
+fails it.
+
+The block carries no spare cells and no gate-array fill, so a metal-only
+change cannot add, remove or resize logic, add a buffer, a hold cell or a
+protection diode, or move the clock tree's cells. It can reroute a net,
+lift wiring to another layer, and add or remove vias and jumpers, with the
+netlist unchanged. A change of the RTL, of timing beyond what wiring can
+give, or of a diode needs a base change and a new base release.

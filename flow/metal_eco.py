@@ -216,8 +216,9 @@ def path_shapes(path):
             fail("a diagonal segment is not handled by this stage")
     if points:
         x, y, _ = points[-1]
+        rect_layer = path["via"].getTopLayer() if path["via"] else layer
         for dx0, dy0, dx1, dy1 in path["rects"]:
-            shapes.append((layer.getName(), (x + dx0, y + dy0, x + dx1, y + dy1)))
+            shapes.append((rect_layer.getName(), (x + dx0, y + dy0, x + dx1, y + dy1)))
     return shapes
 
 
@@ -426,8 +427,13 @@ def segment_direction(path):
     return "X" if y0 == y1 else "Y"
 
 
-def new_via_path(layer, via, x, y, wire_type, rects=()):
-    return dict(layer=layer, type=wire_type, points=[(x, y, None)], via=via, rects=list(rects), terms=[])
+def new_via_path(layer, via, x, y, wire_type):
+    return dict(layer=layer, type=wire_type, points=[(x, y, None)], via=via, rects=[], terms=[])
+
+
+def new_patch(layer, x, y, rect, wire_type):
+    """A path of one point and a rect, as the router writes its patches."""
+    return dict(layer=layer, type=wire_type, points=[(x, y, None)], via=None, rects=[rect], terms=[])
 
 
 def new_segment(layer, start, end, wire_type):
@@ -527,8 +533,10 @@ def lift(block, tech, obstacles, paths, via_index, layer):
         upper_axis = "Y" if upper.getDirection() == "VERTICAL" else "X"
         for lower_sign in (-1, 1):
             for upper_sign in (-1, 1):
-                added = [new_via_path(metal, lower_via, x, y, wire_type, [patch(metal, direction, lower_sign)]),
-                         new_via_path(upper, upper_via, x, y, wire_type, [patch(upper, upper_axis, upper_sign)])]
+                added = [new_via_path(metal, lower_via, x, y, wire_type),
+                         new_via_path(upper, upper_via, x, y, wire_type),
+                         new_patch(metal, x, y, patch(metal, direction, lower_sign), wire_type),
+                         new_patch(upper, x, y, patch(upper, upper_axis, upper_sign), wire_type)]
                 shapes = [s for p in added for s in path_shapes(p)]
                 own = [s for i, p in enumerate(paths) if i not in (attached[0], via_index)
                        for s in path_shapes(p) if s[0] == layer]
@@ -550,14 +558,16 @@ def lift(block, tech, obstacles, paths, via_index, layer):
         lower_via = find_via(tech, layer, direction, bridge_dir)
         shortened = dict(segment, points=[(end[0], end[1], None), (far[0], far[1], None)])
         back = -(step[0] + step[1])
-        added = [new_via_path(metal, lower_via, x, y, wire_type, [patch(metal, direction, back)]),
+        added = [new_via_path(metal, lower_via, x, y, wire_type),
                  new_via_path(metal, lower_via, end[0], end[1], wire_type),
-                 new_segment(upper, (x, y), end, wire_type)]
+                 new_segment(upper, (x, y), end, wire_type),
+                 new_patch(metal, x, y, patch(metal, direction, back), wire_type)]
         shapes = [s for p in added for s in path_shapes(p)]
         own = [s for i, p in enumerate(paths) if i not in (attached[0], via_index)
                for s in path_shapes(p) if s[0] == layer]
         own += path_shapes(shortened)
-        reason = free(obstacles, tech, [s for s in path_shapes(added[0]) if s[0] == layer], own)
+        isolated = [s for p in (added[0], added[3]) for s in path_shapes(p) if s[0] == layer]
+        reason = free(obstacles, tech, isolated, own)
         reason = reason or free(obstacles, tech, shapes)
         if reason is None:
             kept = [p for i, p in enumerate(paths) if i != attached[0]]
@@ -621,6 +631,9 @@ def apply_jumpers(block, tech, views, edit):
             fail(f"net {net.getName()}: more than 8 jumpers")
     after = model.ratios(paths, METALS[-1])
     report_ratios("after", after, layer)
+    groups = model.components(paths, METALS[-1])
+    if len(groups) != 1:
+        fail(f"net {net.getName()}: the edited wiring falls into {len(groups)} pieces")
 
     encode_paths(net.getWire(), paths)
     check = decode_paths(net.getWire())
