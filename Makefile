@@ -271,6 +271,26 @@ scan-shift-selftest:
 	    --out $(CHECKS)/scan_bad/run
 
 # ----------------------------------------------------------------------------
+# Base layers of a metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The before files are the frozen release's final GDS and database, the
+# after files those of the metal-only stage. Both default to this build's
+# final files.
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
+BASE_BEFORE_GDS ?= $(FINAL_GDS)
+BASE_BEFORE_ODB ?= $(FINAL_ODB)
+BASE_AFTER_GDS  ?= $(FINAL_GDS)
+BASE_AFTER_ODB  ?= $(FINAL_ODB)
+BASE_CHECK       = $(CHECK_LIMIT) $(KLAYOUT_PYTHON) scripts/base_layers.py --top $(DESIGN) --openroad "$(OPENROAD)"
+BASE_BEFORE      = --before-gds $(BASE_BEFORE_GDS) --before-odb $(BASE_BEFORE_ODB)
+.PHONY: base-layers
+
+base-layers:
+	$(BASE_CHECK) $(BASE_BEFORE) --after-gds $(BASE_AFTER_GDS) --after-odb $(BASE_AFTER_ODB) \
+	    --work $(CHECKS)/base_layers
+
+# ----------------------------------------------------------------------------
 # Integrator reports
 # ----------------------------------------------------------------------------
 
