@@ -284,11 +284,36 @@ BASE_AFTER_GDS  ?= $(FINAL_GDS)
 BASE_AFTER_ODB  ?= $(FINAL_ODB)
 BASE_CHECK       = $(CHECK_LIMIT) $(KLAYOUT_PYTHON) scripts/base_layers.py --top $(DESIGN) --openroad "$(OPENROAD)"
 BASE_BEFORE      = --before-gds $(BASE_BEFORE_GDS) --before-odb $(BASE_BEFORE_ODB)
-.PHONY: base-layers
+BASE_BAD        := $(CHECKS)/base_bad
+.PHONY: base-layers base-layers-selftest
 
 base-layers:
 	$(BASE_CHECK) $(BASE_BEFORE) --after-gds $(BASE_AFTER_GDS) --after-odb $(BASE_AFTER_ODB) \
 	    --work $(CHECKS)/base_layers
+
+# Bad copies of the before files: one cell moved by a site, and one diode
+# added to the top cell. A layer table entry without its layer number and a
+# missing GDS must stop the check as well.
+base-layers-selftest:
+	rm -rf $(BASE_BAD)
+	mkdir -p $(BASE_BAD)
+	$(OPENROAD) -python scripts/move_cell.py $(BASE_BEFORE_ODB) $(BASE_BAD)/moved.odb
+	! $(BASE_CHECK) $(BASE_BEFORE) --after-gds $(BASE_BEFORE_GDS) --after-odb $(BASE_BAD)/moved.odb \
+	    --work $(BASE_BAD)/moved > $(BASE_BAD)/moved.log
+	grep -q "^BASE_LAYERS FAIL instances differ: 1 of [0-9]* (first .* location" $(BASE_BAD)/moved.log
+	$(KLAYOUT_PYTHON) scripts/add_diode.py $(BASE_BEFORE_GDS) $(BASE_BAD)/diode.gds 100 100
+	! $(BASE_CHECK) $(BASE_BEFORE) --after-gds $(BASE_BAD)/diode.gds --after-odb $(BASE_BEFORE_ODB) \
+	    --work $(BASE_BAD)/diode > $(BASE_BAD)/diode.log
+	grep -q "^BASE_LAYERS FAIL base layers differ: Activ.drawing 1/0 (xor [1-9]" $(BASE_BAD)/diode.log
+	! grep -q "instances differ" $(BASE_BAD)/diode.log
+	sed '0,/<source>6\/0</s//<source>6\/x</' $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	    > $(BASE_BAD)/unread.lyp
+	! $(BASE_CHECK) $(BASE_BEFORE) --after-gds $(BASE_BEFORE_GDS) --after-odb $(BASE_BEFORE_ODB) \
+	    --layer-table $(BASE_BAD)/unread.lyp --work $(BASE_BAD)/unread > $(BASE_BAD)/unread.log
+	grep -q "^BASE_LAYERS FAIL layer table entry [0-9]* (Cont.drawing, source '6/x') unreadable" $(BASE_BAD)/unread.log
+	! $(BASE_CHECK) $(BASE_BEFORE) --after-gds $(BASE_BAD)/missing.gds --after-odb $(BASE_BEFORE_ODB) \
+	    --work $(BASE_BAD)/missing > $(BASE_BAD)/missing.log
+	grep -q "^BASE_LAYERS FAIL no after GDS at $(BASE_BAD)/missing.gds" $(BASE_BAD)/missing.log
 
 # ----------------------------------------------------------------------------
 # Integrator reports
