@@ -193,7 +193,7 @@ CLOCK_KIT      = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FUNC_SDC=$(FU
 .PHONY: own-checks-selftest em-check-selftest trunk-widths-selftest clock-report-selftest \
         utilization-selftest scan-shift-selftest
 
-own-checks: em-check trunk-widths clock-report utilization scan-shift xcheck-netlist
+own-checks: em-check trunk-widths clock-report utilization scan-shift xcheck-netlist base-layers
 
 # EM and IR of the supply grid from the sign-off ir check's currents
 em-check:
@@ -294,12 +294,13 @@ scan-shift-selftest:
 # Base layers of a metal-only ECO
 # ----------------------------------------------------------------------------
 
-# The before files are the frozen release's final GDS and database, the
-# after files those of the metal-only stage. Both default to this build's
-# final files.
+# The before files are the closed database of stage 5_4_close taken through
+# the final stage alone, in build/flow/base, and the after files the final
+# files of the metal-only stage. Release 1.1's own files can be named instead.
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
-BASE_BEFORE_GDS ?= $(FINAL_GDS)
-BASE_BEFORE_ODB ?= $(FINAL_ODB)
+BASE_BUILD      := $(FLOW_BUILD)/base
+BASE_BEFORE_GDS ?= $(BASE_BUILD)/final/$(DESIGN).gds
+BASE_BEFORE_ODB ?= $(BASE_BUILD)/final/$(DESIGN).odb
 BASE_AFTER_GDS  ?= $(FINAL_GDS)
 BASE_AFTER_ODB  ?= $(FINAL_ODB)
 BASE_CHECK       = $(CHECK_LIMIT) $(KLAYOUT_PYTHON) scripts/base_layers.py --top $(DESIGN) --openroad "$(OPENROAD)"
@@ -307,14 +308,22 @@ BASE_BEFORE      = --before-gds $(BASE_BEFORE_GDS) --before-odb $(BASE_BEFORE_OD
 BASE_BAD        := $(CHECKS)/base_bad
 .PHONY: base-layers base-layers-selftest
 
-base-layers:
+$(BASE_BUILD)/final/$(DESIGN).gds: $(FLOW_STAMPS)/6_final.hash $(FLOW_BUILD)/5_4_close.odb
+	rm -rf $(BASE_BUILD)
+	mkdir -p $(BASE_BUILD)/final $(BASE_BUILD)/reports $(BASE_BUILD)/logs
+	ln -s $(abspath $(FLOW_BUILD))/5_4_close.odb $(BASE_BUILD)/5_5_metal.odb
+	$(FLOW_ENV) FLOW_BUILD=$(BASE_BUILD) $(call openroad_at,$(FINAL_THREADS)) flow/final.tcl \
+	    > $(BASE_BUILD)/logs/6_final.log 2>&1
+	$(FLOW_ENV) FLOW_BUILD=$(BASE_BUILD) $(KLAYOUT) -zz -r flow/stream.py > $(BASE_BUILD)/logs/6_stream.log 2>&1
+
+base-layers: $(if $(filter $(BASE_BUILD)/%,$(BASE_BEFORE_GDS)),$(BASE_BUILD)/final/$(DESIGN).gds)
 	$(BASE_CHECK) $(BASE_BEFORE) --after-gds $(BASE_AFTER_GDS) --after-odb $(BASE_AFTER_ODB) \
 	    --work $(CHECKS)/base_layers
 
 # Bad copies of the before files: one cell moved by a site, and one diode
 # added to the top cell. A layer table entry without its layer number and a
 # missing GDS must stop the check as well.
-base-layers-selftest:
+base-layers-selftest: $(if $(filter $(BASE_BUILD)/%,$(BASE_BEFORE_GDS)),$(BASE_BUILD)/final/$(DESIGN).gds)
 	rm -rf $(BASE_BAD)
 	mkdir -p $(BASE_BAD)
 	$(OPENROAD) -python scripts/move_cell.py $(BASE_BEFORE_ODB) $(BASE_BAD)/moved.odb
