@@ -263,16 +263,15 @@ density rules, finds no violation (run 026).
 
 The sign-off's antenna check on the routed database finds no violation.
 The kit's KLayout antenna deck finds none in the GDS (``make
-antenna-deck``, run 026). A stricter reading of it, which credits a diode
-only from the metal that joins it (``make antenna-strict``), found none in
-release 1.0 (run 020) but finds two gate polygons in release 1.1 (run 026):
-inside the SRAM ``u_delay_line.u_branch1_ram.u_macro`` at x 725.6 um, y
-364.4 to 367.0 um, beside its pins ``A_ADDR[6]`` and ``A_BIST_ADDR[6]``, at
-a ratio of 230.9 against 200. The net behind them is the block's own and is
-not reached from outside. Every net whose ratio on the routed wires came within
-90% of its limit carries a protection diode. The block's pins carry no
-diode of the block for wiring outside it, so the chip's router must protect
-the nets that it routes to them by its own rules.
+antenna-deck``), and neither does its stricter reading, which credits a
+diode only from the metal that joins it (``make antenna-strict``, run 029).
+In release 1.1 that reading found the gate on pin ``A_ADDR[7]`` of the SRAM
+``u_delay_line.u_branch1_ram.u_macro`` at a ratio of 230.9 against 200. Release 1.2
+mends it by two jumpers of the metal-only stage (section 11), which take the
+gate to 85.5 (run 028). Every net whose ratio on the routed wires came
+within 90% of its limit carries a protection diode. The block's pins carry
+no diode of the block for wiring outside it, so the chip's router must
+protect the nets that it routes to them by its own rules.
 
 10 What the views leave out
 ===========================
