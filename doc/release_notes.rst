@@ -23,6 +23,8 @@ commit's design and flow. Table 1.1 lists the releases.
                      folder at d27efbe             31 passed
    1.1      9554d41  run 022 to the ECO stage,     run 026, SIGNOFF PASS,     clock gates, balanced ``core_clk`` tree, decap,
                      closing stage of run 026      31 passed                  closing stage
+   1.2      e0817d1  run 029, from an empty        run 029, SIGNOFF PASS      metal-only jumpers on one SRAM address net,
+                     folder at pinned threads                                 base-layer check, threads pinned by stage
    =======  =======  ============================  =========================  ===============================================
 
 Table 1.2 compares the releases. Each figure comes from the release's
@@ -55,8 +57,9 @@ release 1.1).
    Decap                                 none                2.04 nF
    ====================================  ==================  ==================  ==============
 
-The power figures rest on the typical corner of the cells and SRAMs and are
-estimates.
+Release 1.2 gives every figure of release 1.1 in the table (run 029), and
+the strict antenna reading passes on it (section 4.3). The power figures
+rest on the typical corner of the cells and SRAMs and are estimates.
 
 2 Release 1.0
 =============
@@ -296,8 +299,61 @@ these settings is recorded as a run yet.
 4 Release 1.2
 =============
 
-Release 1.2 is a metal-only ECO on the frozen base of release 1.1. The
-base keeps release 1.1's RTL and flow scripts as they are, so that make
-rebuilds its databases (section 3.4), and the ECO changes only the metal
-layers of those databases. Its sign-off figures will be added when its runs
-finish.
+4.1 Release commit
+------------------
+
+Release 1.2 is commit e0817d1. Its recording run (``make signoff
+SIGNOFF_ARGS="--record -j 14"``) and its release run (``--release -j 14``)
+both ran there on one build and gave SIGNOFF PASS (run 029). The recording
+run's figures equal those of release 1.1, so ``runs/signoff.csv`` did not
+change.
+
+4.2 Changes
+-----------
+
+Release 1.2 is a metal-only ECO on the frozen base of release 1.1. Its RTL,
+placement and every layer under Metal1 are release 1.1's, as are the
+outline, the pins, the modes and the targets.
+
+- Every flow stage runs OpenROAD at a thread count of its own, part of its
+  stamp and pinned to the count that built release 1.1 (8 for global and
+  detailed routing, 12 for the ECO and closing stages, 4 for the rest).
+  ``make signoff`` at a clean checkout, from an empty build folder and with
+  no variable on the command line, builds release 1.1's stage databases
+  byte for byte (run 029), which run 027 had done only with ``make route
+  ROUTE_THREADS=8``.
+- The new stage ``5_5_metal`` (``flow/metal_eco.py``) changes wires and vias
+  from a committed edit list and nothing else. Its one edit takes the
+  ``A_ADDR[7]`` net of ``u_delay_line.u_branch1_ram.u_macro`` off Metal3 at
+  its two gates: a via stack to the net's Metal5 at the SRAM pin, and a
+  1.44 um Metal4 bridge at the buffer ``place26458``. The strict antenna
+  reading of release 1.1 had named the SRAM gate at 230.9 against 200; the
+  gate lies on ``A_ADDR[7]``, not on ``A_ADDR[6]`` or ``A_BIST_ADDR[6]`` as
+  the release 1.1 documents had it. A jumper at the SRAM pin alone would
+  have left the buffer's gate at about 284, since the two gates shared
+  60.8 um² of Metal3 (run 028).
+- ``scripts/base_layers.py`` (``make base-layers``) compares the GDS after
+  the stage with the closed database streamed without it, by XOR of every
+  layer under Metal1 in the kit's layer list, and the two instance lists.
+  It is one of the own checks.
+- The README was cut to the design, its targets and a short status, and
+  the release history moved here.
+
+4.3 Results
+-----------
+
+Every figure of the sign-off is that of release 1.1, the via count aside
+(457,009 against 457,005). The strict reading of the kit's antenna deck,
+which failed on release 1.1, passes, and so do the kit's own reading and
+the sign-off's antenna check. The worst gate of the edited net reads 85.5
+in the strict reading, and the buffer's 7.7. The abstract, both timing
+models and the netlist are byte for byte release 1.1's, and only the SPEF
+and the GDS change.
+
+Tracing the trunk that the closing stage has to route again showed that
+the router's first detailed route in an OpenROAD session leaves the Metal2
+run from each double-width clock port as a single point, with no edit at
+all (run 028). ``reg_clk`` has reached its pin only through a via's
+enclosure since the ECO stage of release 1.1, which the trunk check does
+not measure. Keeping the trunks whole would change the routed databases and
+is left for a later base release.
