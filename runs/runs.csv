@@ -27,3 +27,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_
 026,2026-12-23,"91e0e27 (stage), c9e3ff6 (record run), 9554d41 (release run)","5_4_close with a setup target on run 022's ECO database; make signoff --record, then --release at the commit holding the record",0.152,0.000,0.051,,0,989556,53.55,"one upsize took setup from +0.064 to +0.152 ns, 7 hold buffers hold to +0.051 ns; record run SIGNOFF PASS (30 passed) in 53.5 min; release run at 9554d41 SIGNOFF PASS (31 passed, record 22 of 22) in 28.9 min; power 61.29 mW; register skew 0.463 ns; strict antenna reading 230.9 at one SRAM gate; see 026_release11_signoff.rst"
 027,2026-12-23,9554d41,"make route ROUTE_THREADS=8, then make final handoff-views, from an empty build folder",0.152,0.000,0.051,,0,989556,53.55,"release 1.1 rebuilt: every stage database, final database, netlist, DEF, abstract, models and SDC byte for byte those signed off in run 026; GDS equal by strmcmp (time stamps differ), SPEF equal but its date line; slack figures are run 026's; sign-off not run on it; see 027_release11_rebuild.rst"
 028,2026-12-23,"45f48a0 to b9bde09 (stage), scratch build on run 027's closed database","5_5_metal, final and hand-off views on release 1.1's 5_4_close.odb; antenna decks; signoff --only drc,lvs,routing,antenna; base-layer check; trunk trace",0.152,0.000,0.051,,0,989556,53.55,"two jumpers on A_ADDR[7] of u_delay_line.u_branch1_ram: SRAM gate 230.95 to 85.46, buffer gate 151.75 to 7.65 in the strict reading; strict and kit readings pass; drc, lvs, routing, antenna pass; base layers and instances equal release 1.1; views byte for byte; first trial's Metal3 patch landed on Metal4 and was not used; core_clk trunk opened by the router's first detailed route of a session; slack figures are run 026's; see 028_metal_eco.rst"
+029,2026-12-23,"600ef4f (make close), e0817d1 (record run), 560a589 (release run)","make close from an empty build folder with no variable, then make signoff --record, then --release at the commit holding the record",0.152,0.000,0.051,,0,989556,53.55,"release 1.2: every stage database to 5_4_close byte for byte run 027's at the pinned thread counts; metal-only stage as in run 028; record run SIGNOFF PASS (29 passed, lock not compared) in 51.3 min, signoff.csv unchanged; first release run failed on lock (tests/cases/README.rst edited), second at 560a589 SIGNOFF PASS (31 passed, record 22 of 22) in 22.8 min; strict and kit antenna readings pass; base layers equal release 1.1; see 029_release12.rst"
