@@ -23,8 +23,8 @@ commit's design and flow. Table 1.1 lists the releases.
                      folder at d27efbe             31 passed
    1.1      9554d41  run 022 to the ECO stage,     run 026, SIGNOFF PASS,     clock gates, balanced ``core_clk`` tree, decap,
                      closing stage of run 026      31 passed                  closing stage
-   1.2      e0817d1  run 029, from an empty        run 029, SIGNOFF PASS      metal-only jumpers on one SRAM address net,
-                     folder at pinned threads                                 base-layer check, threads pinned by stage
+   1.2      560a589  run 029, from an empty        run 029, SIGNOFF PASS,     metal-only jumpers on one SRAM address net,
+                     folder at pinned threads      31 passed                  base-layer check, threads pinned by stage
    =======  =======  ============================  =========================  ===============================================
 
 Table 1.2 compares the releases. Each figure comes from the release's
@@ -281,8 +281,8 @@ The detailed router's result depends on its thread count, so since commit
 part of the stage's stamp and set to the count that built release 1.1.
 ``make signoff`` at a clean checkout therefore needs no variable on the
 command line to build release 1.1's stage databases, and
-``ROUTE_THREADS`` is gone. Table 3.2 gives the counts. No rebuild with
-these settings is recorded as a run yet.
+``ROUTE_THREADS`` is gone. Table 3.2 gives the counts. A rebuild with
+these settings, run 029, gave them byte for byte.
 
 .. table:: 3.2 Thread counts of the flow stages
 
@@ -302,11 +302,13 @@ these settings is recorded as a run yet.
 4.1 Release commit
 ------------------
 
-Release 1.2 is commit e0817d1. Its recording run (``make signoff
-SIGNOFF_ARGS="--record -j 14"``) and its release run (``--release -j 14``)
-both ran there on one build and gave SIGNOFF PASS (run 029). The recording
-run's figures equal those of release 1.1, so ``runs/signoff.csv`` did not
-change.
+Release 1.2 is commit 560a589, where the release run (``make signoff
+SIGNOFF_ARGS="--release -j 14"``) gave SIGNOFF PASS (run 029). The
+recording run had run at e0817d1 on the same build. Its figures equal those
+of release 1.1, so ``runs/signoff.csv`` did not change and both commits
+hold the record. A first release run at e0817d1 failed its lock check on an
+edit of the locked ``tests/cases/README.rst``, which 560a589 takes back.
+Between the two commits only documents changed.
 
 4.2 Changes
 -----------
