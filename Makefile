@@ -237,15 +237,16 @@ em-check-selftest:
 	! $(OPENROAD) -python scripts/em_check.py $(CHECKS)/em_unread --lef $(TECH_LEF) > $(CHECKS)/em_unread/em_check.log
 	grep -q "^EM_CHECK FAIL unreadable line 5" $(CHECKS)/em_unread/em_check.log
 
-# The metal-only ECO stage on the closed database, with an edit list that
-# names no pin and with a spacing margin that no jumper meets
+# The metal-only ECO stage on the closed database, with edit lists that name
+# no pin or a root that is whole, and with spacing margins that no jumper or
+# root wire meets
 METAL_CASES := tests/cases/metal_eco
 METAL_STAGE  = openroad -python -no_init flow/metal_eco.py
 .PHONY: metal-eco-selftest
 metal-eco-selftest:
 	test -f $(FLOW_BUILD)/5_4_close.odb
 	rm -rf $(CHECKS)/metal_bad
-	for bad in no_pin no_room; do \
+	for bad in no_pin no_room root_no_room root_whole; do \
 	    mkdir -p $(CHECKS)/metal_bad/$$bad/reports && \
 	    ln -s $(abspath $(FLOW_BUILD))/5_4_close.odb $(CHECKS)/metal_bad/$$bad/5_4_close.odb || exit 1; \
 	done
@@ -255,7 +256,15 @@ metal-eco-selftest:
 	! $(FLOW_ENV) FLOW_BUILD=$(CHECKS)/metal_bad/no_room METAL_EDITS=$(METAL_CASES)/no_room.txt METAL_SPACING_MARGIN=5 \
 	    $(METAL_STAGE) > $(CHECKS)/metal_bad/no_room.log 2>&1
 	grep -q "^METAL_ECO FAIL .*: no jumper fits" $(CHECKS)/metal_bad/no_room.log
-	test ! -e $(CHECKS)/metal_bad/no_pin/5_5_metal.odb && test ! -e $(CHECKS)/metal_bad/no_room/5_5_metal.odb
+	! $(FLOW_ENV) FLOW_BUILD=$(CHECKS)/metal_bad/root_no_room METAL_EDITS=$(METAL_CASES)/root_no_room.txt \
+	    METAL_SPACING_MARGIN=10 $(METAL_STAGE) > $(CHECKS)/metal_bad/root_no_room.log 2>&1
+	grep -q "^METAL_ECO FAIL edit line 8: reg_clk root does not fit" $(CHECKS)/metal_bad/root_no_room.log
+	! $(FLOW_ENV) FLOW_BUILD=$(CHECKS)/metal_bad/root_whole METAL_EDITS=$(METAL_CASES)/root_whole.txt \
+	    $(METAL_STAGE) > $(CHECKS)/metal_bad/root_whole.log 2>&1
+	grep -q "^METAL_ECO FAIL edit line 6: core_clk already has a Metal2 wire" $(CHECKS)/metal_bad/root_whole.log
+	for bad in no_pin no_room root_no_room root_whole; do \
+	    test ! -e $(CHECKS)/metal_bad/$$bad/5_5_metal.odb || exit 1; \
+	done
 
 # The trunk rule set back to default width, and the placed database
 trunk-widths-selftest:

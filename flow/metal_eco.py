@@ -58,15 +58,20 @@ def read_edits(path):
             if not line:
                 continue
             fields = line.split()
+            if fields[0] == "root" and len(fields) == 2:
+                edits.append(dict(kind="root", port=fields[1], line=number))
+                continue
             if fields[0] != "jumper" or len(fields) != 5:
-                fail(f"{path} line {number}: expected 'jumper INSTANCE PIN LAYER RATIO', read {line!r}")
+                fail(f"{path} line {number}: expected 'jumper INSTANCE PIN LAYER RATIO' or 'root PORT', "
+                     f"read {line!r}")
             try:
                 ratio = float(fields[4])
             except ValueError:
                 fail(f"{path} line {number}: ratio {fields[4]!r} is not a number")
             if fields[3] not in METALS[1:-1]:
                 fail(f"{path} line {number}: layer {fields[3]} takes no jumper")
-            edits.append(dict(instance=fields[1], pin=fields[2], layer=fields[3], ratio=ratio, line=number))
+            edits.append(dict(kind="jumper", instance=fields[1], pin=fields[2], layer=fields[3], ratio=ratio,
+                              line=number))
     return edits
 
 
@@ -643,6 +648,95 @@ def apply_jumpers(block, tech, views, edit):
 
 
 # ----------------------------------------------------------------------------
+# Clock root
+# ----------------------------------------------------------------------------
+
+def apply_root(block, tech, views, edit):
+    """A wire of the net's rule width on the port's pin layer, from the pin to the router's landing."""
+    where = f"edit line {edit['line']}"
+    bterm = block.findBTerm(edit["port"])
+    if bterm is None or bterm.getNet() is None:
+        fail(f"{where}: no connected port {edit['port']}")
+    net = bterm.getNet()
+    rule = net.getNonDefaultRule()
+    if rule is None:
+        fail(f"{where}: net {net.getName()} has no non-default rule to take the width from")
+    pins = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    if len(pins) != 1:
+        fail(f"{where}: port {edit['port']} has {len(pins)} pin shapes, one handled")
+    layer = pins[0].getTechLayer()
+    pin = (pins[0].xMin(), pins[0].yMin(), pins[0].xMax(), pins[0].yMax())
+    layer_rule = rule.getLayerRule(layer)
+    if layer_rule is None:
+        fail(f"{where}: rule {rule.getName()} has no {layer.getName()} width")
+    width, spacing = layer_rule.getWidth(), max(layer_rule.getSpacing(), layer.getSpacing())
+    paths = decode_paths(net.getWire(), tolerant=True)
+    note(f"root {edit['port']}: net {net.getName()}, pin {layer.getName()} {tuple(v / 1000 for v in pin)}, "
+         f"rule {rule.getName()} width {width / 1000:.2f} um, spacing {spacing / 1000:.2f} um")
+
+    # The router's shapes on the pin
+    wires = [p for p in paths if not p["via"] and p["layer"].getName() == layer.getName() and len(p["points"]) == 2
+             and any(touches(box, pin) for _, box in path_shapes(p))]
+    wide = [p for p in wires if p["width"] >= 2 * layer.getWidth()]
+    if wide:
+        fail(f"{where}: {edit['port']} already has a {layer.getName()} wire of "
+             f"{wide[0]['width'] / 1000:.2f} um on its pin, nothing to mend")
+    landings = [(p["points"][0][0], p["points"][0][1], f"{p['via'].getName()} enclosure") for p in paths
+                if p["via"] and any(lay == layer.getName() and touches(box, pin) for lay, box in path_shapes(p))]
+    for p in wires:
+        ends = sorted(p["points"], key=lambda point: gap(pin, (point[0], point[1], point[0], point[1])))
+        landings.append((ends[-1][0], ends[-1][1], f"{p['width'] / 1000:.2f} um wire"))
+    if not landings:
+        fail(f"{where}: no shape of {net.getName()} meets the pin of {edit['port']}")
+    upright = pin[3] - pin[1] >= pin[2] - pin[0]
+    x, y, kind = min(landings, key=lambda landing: gap(pin, (landing[0], landing[1], landing[0], landing[1])))
+    if (upright and not pin[0] <= x <= pin[2]) or (not upright and not pin[1] <= y <= pin[3]):
+        fail(f"{where}: the {kind} at ({x / 1000:.3f}, {y / 1000:.3f}) is off the pin's axis")
+    start = (x, (pin[1] + pin[3]) // 2) if upright else ((pin[0] + pin[2]) // 2, y)
+    added = dict(layer=layer, type="ROUTED", points=[(start[0], start[1], 0), (x, y, width // 2)], via=None,
+                 rects=[], terms=[], width=width)
+    box = path_shapes(added)[0][1]
+
+    # Spacing to other nets, cells and the net's own detached shapes
+    obstacles = Obstacles(block, net)
+    obstacles.add_instances((box[0] - 10000, box[1] - 10000, box[2] + 10000, box[3] + 10000))
+    other = obstacles.clash(layer.getName(), box, spacing + SPACING_MARGIN)
+    if other is not None:
+        fail(f"{where}: {edit['port']} root does not fit, {layer.getName()} {box} within "
+             f"{(spacing + SPACING_MARGIN) / 1000:.3f} um of {other}")
+    nearest = min((gap(box, shape) for shape in obstacles.boxes.get(layer.getName(), [])), default=None)
+    for path in paths:
+        for lay, own in path_shapes(path):
+            if lay == layer.getName() and not touches(own, box) and gap(own, box) < layer.getSpacing():
+                fail(f"{where}: {edit['port']} root {box} would notch the net's own {own}")
+
+    # Append with the rule, then read the net back
+    encoder = odb.dbWireEncoder()
+    encoder.append(net.getWire())
+    encoder.newPath(layer, "ROUTED", layer_rule)
+    encoder.addPoint(start[0], start[1], 0)
+    encoder.addPoint(x, y, width // 2)
+    encoder.end()
+    check = decode_paths(net.getWire(), tolerant=True)
+    written = check[-1] if len(check) == len(paths) + 1 else None
+    if written is None or written["layer"].getName() != layer.getName() or written["points"] != added["points"] \
+            or written["width"] != width:
+        fail(f"net {net.getName()}: the written wire differs from the edited paths")
+    groups = NetModel(net, views).components(check, METALS[-1])
+    if len(groups) != 1:
+        fail(f"net {net.getName()}: the edited wiring falls into {len(groups)} pieces")
+    joined = [g for g in groups if any(lay == layer.getName() and touches(pin, box) for lay, box in g["shapes"])]
+    if not joined:
+        fail(f"net {net.getName()}: the edited wiring does not reach the pin of {edit['port']}")
+    length = abs(y - start[1]) + abs(x - start[0])
+    note(f"  {layer.getName()} {width / 1000:.2f} um from ({start[0] / 1000:.3f}, {start[1] / 1000:.3f}) to the "
+         f"{kind} at ({x / 1000:.3f}, {y / 1000:.3f}), {length / 1000:.2f} um, shape "
+         f"{tuple(v / 1000 for v in box)}, nearest other {layer.getName()} shape "
+         f"{'none' if nearest is None else f'{nearest / 1000:.3f} um'} away")
+    return 1
+
+
+# ----------------------------------------------------------------------------
 # Stage
 # ----------------------------------------------------------------------------
 
@@ -662,13 +756,14 @@ def main():
                       i.getPlacementStatus()) for i in block.getInsts()]
         total = 0
         for edit in edits:
-            total += apply_jumpers(block, tech, views, edit)
+            apply = apply_root if edit["kind"] == "root" else apply_jumpers
+            total += apply(block, tech, views, edit)
         after = [(i.getName(), i.getMaster().getName(), tuple(i.getLocation()), i.getOrient(),
                   i.getPlacementStatus()) for i in block.getInsts()]
         if after != instances:
             fail("the instance list changed")
         odb.write_db(db, TARGET)
-        note(f"{total} jumpers on {len(edits)} edits, {len(instances)} instances unchanged, {TARGET} written")
+        note(f"{total} changes on {len(edits)} edits, {len(instances)} instances unchanged, {TARGET} written")
     with open(REPORT, "w") as stream:
         stream.write("\n".join(report_lines) + "\n")
 
