@@ -714,8 +714,8 @@ def apply_root(block, tech, views, edit):
     encoder = odb.dbWireEncoder()
     encoder.append(net.getWire())
     encoder.newPath(layer, "ROUTED", layer_rule)
-    encoder.addPoint(start[0], start[1], 0)
-    encoder.addPoint(x, y, width // 2)
+    encoder.addPoint(start[0], start[1], 0, 0)
+    encoder.addPoint(x, y, width // 2, 0)
     encoder.end()
     check = decode_paths(net.getWire(), tolerant=True)
     written = check[-1] if len(check) == len(paths) + 1 else None
