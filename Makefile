@@ -257,12 +257,19 @@ metal-eco-selftest:
 	grep -q "^METAL_ECO FAIL .*: no jumper fits" $(CHECKS)/metal_bad/no_room.log
 	test ! -e $(CHECKS)/metal_bad/no_pin/5_5_metal.odb && test ! -e $(CHECKS)/metal_bad/no_room/5_5_metal.odb
 
-# The trunk rule set back to default width, and the placed database
+# The closed database reaches the reg_clk pin only through a via enclosure,
+# one core_clk trunk piece at default width, and the placed database
 trunk-widths-selftest:
-	mkdir -p $(CHECKS)/trunk_bad
+	rm -rf $(CHECKS)/trunk_bad && mkdir -p $(CHECKS)/trunk_bad
+	! $(OPENROAD) -python scripts/trunk_widths.py $(FLOW_BUILD)/5_4_close.odb > $(CHECKS)/trunk_bad/close.log
+	grep -qF "FAIL reg_clk port pin Metal2 (1334.78 0.00)-(1334.98 0.80) is covered by no Metal2 wire" \
+	    $(CHECKS)/trunk_bad/close.log
 	$(OPENROAD) -python scripts/narrow_trunk.py $(FINAL_ODB) $(CHECKS)/trunk_bad/narrow.odb core_clk
-	! $(OPENROAD) -python scripts/trunk_widths.py $(CHECKS)/trunk_bad/narrow.odb
-	! $(OPENROAD) -python scripts/trunk_widths.py $(FLOW_BUILD)/3_4_place.odb
+	! $(OPENROAD) -python scripts/trunk_widths.py $(CHECKS)/trunk_bad/narrow.odb > $(CHECKS)/trunk_bad/narrow.log
+	grep -q "^TRUNK_WIDTHS FAIL core_clk Metal[0-9] wire .* um default, and is no pin taper" \
+	    $(CHECKS)/trunk_bad/narrow.log
+	! $(OPENROAD) -python scripts/trunk_widths.py $(FLOW_BUILD)/3_4_place.odb > $(CHECKS)/trunk_bad/place.log
+	grep -q "^TRUNK_WIDTHS FAIL core_clk has no wire, so .* is not routed" $(CHECKS)/trunk_bad/place.log
 
 # The weight SRAM clocked near the root, and the placed database
 clock-report-selftest:
