@@ -293,15 +293,30 @@ with them the placement of every instance. The supply grid, TopMetal2 and
 TopVia2 are frozen as well. A metal-only ECO changes signal wiring and vias
 on Metal1 to TopMetal1 and nothing else.
 
-An edit is a line of ``flow/metal_edits.txt`` that names an instance pin, a
-layer and a bound. The stage ``5_5_metal`` finds the net from the pin, makes
-the edit on the closed database of stage ``5_4_close``, and writes
+An edit is a line of ``flow/metal_edits.txt``. The stage has two kinds,
+listed in table 11.1.
+
+.. table:: 11.1 Kinds of metal-only edit
+
+   ==========  ================================  ==========================================================
+   Kind        Names                             Change
+   ==========  ================================  ==========================================================
+   ``jumper``  instance pin, layer, ratio bound  lifts the net's connections off the layer at its gates
+   ``root``    clock port                        a wire of the trunk rule's width on the port's pin layer,
+                                                 from the pin to the via or wire that the router left
+   ==========  ================================  ==========================================================
+
+The stage ``5_5_metal`` finds the net from the pin or the port, makes
+the edits on the closed database of stage ``5_4_close``, and writes
 ``build/flow/5_5_metal.odb``, from which ``make final`` and ``make handoff``
 write the GDS and the views as before. Its report
 ``build/flow/reports/5_5_metal.rpt`` lists each gate's antenna ratio before
 and after the edit. The edit of release 1.2 takes two connections of the
 address net ``A_ADDR[7]`` of ``u_delay_line.u_branch1_ram.u_macro`` off
-Metal3 (flow README, section 12.4).
+Metal3 (flow README, section 12.4). Release 1.3 adds a root edit at
+``reg_clk``, which the router had left joined to its pin only by the
+enclosure of the Via2 above it: a Metal2 wire of 0.40 um, the width of the
+trunk rule ``clock_trunk``, now runs from the pin's centre to that via.
 
 ``make base-layers`` compares the GDS after the stage with the GDS of the
 closed database, streamed by the same final stage, by XOR of every layer
