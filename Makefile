@@ -177,6 +177,16 @@ picture: $(PICTURE_DB)
 	klayout -zz -r flow/layout_picture.py -rd def=$(BUILD)/picture/layout.def \
 	    -rd lefs=$(PICTURE_LEFS) -rd out=doc/layout.png -rd width=900
 
+# Close pictures of the two clock roots for the run record, drawn from the
+# final database (FINAL_ODB is set below, so the database is no prerequisite)
+ROOT_PICTURE_DB ?= $(FINAL_ODB)
+
+.PHONY: root-pictures
+root-pictures:
+	mkdir -p $(BUILD)/pictures
+	$(OPENROAD) -python scripts/root_picture.py $(ROOT_PICTURE_DB) core_clk $(BUILD)/pictures/root_core_clk.png
+	$(OPENROAD) -python scripts/root_picture.py $(ROOT_PICTURE_DB) reg_clk $(BUILD)/pictures/root_reg_clk.png
+
 # ----------------------------------------------------------------------------
 # Own sign-off checks
 # ----------------------------------------------------------------------------
