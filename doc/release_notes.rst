@@ -25,6 +25,8 @@ commit's design and flow. Table 1.1 lists the releases.
                      closing stage of run 026      31 passed                  closing stage
    1.2      560a589  run 029, from an empty        run 029, SIGNOFF PASS,     metal-only jumpers on one SRAM address net,
                      folder at pinned threads      31 passed                  base-layer check, threads pinned by stage
+   1.3      7247481  run 030, from an empty        run 030, SIGNOFF PASS,     metal-only root wire at ``reg_clk``, trunk
+                     folder at pinned threads      31 passed                  check walking each trunk from its port
    =======  =======  ============================  =========================  ===============================================
 
 Table 1.2 compares the releases. Each figure comes from the release's
@@ -57,8 +59,8 @@ release 1.1).
    Decap                                 none                2.04 nF
    ====================================  ==================  ==================  ==============
 
-Release 1.2 gives every figure of release 1.1 in the table (run 029), and
-the strict antenna reading passes on it (section 4.3). The power figures
+Releases 1.2 and 1.3 give every figure of release 1.1 in the table (runs
+029 and 030), and the strict antenna reading passes on both (section 4.3). The power figures
 rest on the typical corner of the cells and SRAMs and are estimates.
 
 2 Release 1.0
@@ -352,10 +354,80 @@ in the strict reading, and the buffer's 7.7. The abstract, both timing
 models and the netlist are byte for byte release 1.1's, and only the SPEF
 and the GDS change.
 
+Release 1.2 missed the trunk target at the root of ``reg_clk``. The
+requirement is a trunk at twice default width from the root to the first
+buffer level, and ``reg_clk`` reaches its Metal2 pin only through the
+enclosure of the Via2 above it, which overlaps the pin by 0.105 um. The run
+of 0.40 um from the pin was lost in the ECO stage's first detailed route of
+release 1.1 (run 028). The trunk check of release 1.2 judged only the
+segments that the wire holds, so it could not see the missing run and
+passed, and table 1 of the README said "every segment". Release 1.3 mends
+the root and makes the check walk each trunk from its port (section 5).
+
 Tracing the trunk that the closing stage has to route again showed that
 the router's first detailed route in an OpenROAD session leaves the Metal2
 run from each double-width clock port as a single point, with no edit at
-all (run 028). ``reg_clk`` has reached its pin only through a via's
-enclosure since the ECO stage of release 1.1, which the trunk check does
-not measure. Keeping the trunks whole would change the routed databases and
-is left for a later base release.
+all (run 028). Keeping the trunks whole would change the routed databases
+and is left for a later base release.
+
+5 Release 1.3
+=============
+
+5.1 Release commit
+------------------
+
+Release 1.3 is commit 7247481, where the release run (``make signoff
+SIGNOFF_ARGS="--release -j 14"``) gave SIGNOFF PASS on the build of run
+030. The recording run had run at 46e07e6 on the same build, with the
+locked limits compared. Its figures equal those in ``runs/signoff.csv``, so
+the file did not change and both commits hold the record. Between the two
+commits only the pictures of the clock roots were added.
+
+5.2 Changes
+-----------
+
+Release 1.3 is a second metal-only ECO on the frozen base of release 1.1.
+The RTL, the testbench, the placement, every layer under Metal1, the
+outline, the pins, the modes and the targets are unchanged.
+
+- ``scripts/trunk_widths.py`` walks each trunk net from its port's pin
+  shape over the net's own wire pieces, vias and patches to the input pins
+  of the first buffer level. It fails when the pin is joined only by a via
+  enclosure or by a wire under twice default width, when a piece on the
+  walk is under twice default outside a pin taper of at most 3 um into a
+  cell's input, and when a first-level pin or any shape of the net is not
+  reached. Its report lists every piece in walk order with layer, width and
+  length, and every via with its cut layer and cuts. It fails on the
+  closed database of release 1.2 at the ``reg_clk`` root and on a copy with
+  one ``core_clk`` piece narrowed (``scripts/narrow_trunk.py``), each for its
+  own reason (``make trunk-widths-selftest``).
+- The metal-only stage has a second kind of edit, ``root``. From the port it
+  finds the pin shape, the width and spacing of the net's rule on the pin's
+  layer and the via or wire that meets the pin, and draws a wire of the
+  rule's width from the pin's centre to it. The one root edit draws a
+  Metal2 wire of 0.40 um over 0.44 um at ``reg_clk``, whose nearest other
+  Metal2 shape lies 9.78 um away. The jumpers of release 1.2 stay.
+  ``core_clk``'s root passes the new check on the closed database and needs
+  no edit.
+- ``scripts/root_picture.py`` (``make root-pictures``) draws each clock
+  root from the routed database with the widths labelled.
+
+5.3 Results
+-----------
+
+Every figure of the sign-off is that of release 1.2 to the precision of
+the record (run 030). The root wire adds 0.44 um of Metal2 and no via, and
+makes the ``reg_clk`` arrival 0.39 ps later at the slow corner. Slow setup
+is +0.152 ns, fast hold +0.051 ns, the register skew 0.463 ns, peak power
+61.29 mW, utilization 53.55%, IR drop at 1.25 times peak 0.505% and
+0.525%, and the worst EM ratio 0.653. The router reports no marker, and DRC,
+LVS, the kit's antenna deck in both readings and the base-layer check pass.
+The abstract and both timing models are those of release 1.2, and the
+hand-off check passes at the 10 ps and 2 ps bounds. Only the SPEF and the
+GDS change. The trunk check passes with both roots at 0.40 um from the pin
+and every via on the trunks single-cut.
+
+The router's loss of the double-width run at the first detailed route of
+each OpenROAD session is unchanged. This release found no metal-only cause
+for it, so taking both trunk wires up before a session's first route stays
+for the next base release.
