@@ -175,6 +175,21 @@ passed on the release GDS at the lowest priority beside the recording run:
    reading kit: 0 items on 0 gate polygons, 0 over any item
    ANTENNA_DECK PASS (kit reading)
 
+On this build after the release run, ``make trunk-widths-selftest`` and
+``make metal-eco-selftest`` failed the check and the stage on each bad
+input, each for its own reason. On the narrowed copy of the final database
+only the ``core_clk`` piece fails, since ``reg_clk`` is mended there:
+
+.. code-block:: text
+
+   TRUNK_WIDTHS FAIL reg_clk port pin Metal2 (1334.78 0.00)-(1334.98 0.80) is covered by no Metal2 wire, only the enclosure of Via2_YX at (1334.88 0.84)
+   TRUNK_WIDTHS FAIL core_clk Metal4 wire (1113.12 7.14)-(1113.12 23.94) is 0.20 um wide, under twice the 0.20 um default, and is no pin taper
+   TRUNK_WIDTHS FAIL core_clk has no wire, so build/flow/3_4_place.odb is not routed
+   METAL_ECO FAIL edit line 6: no connected pin A_ADDR[12] on u_delay_line.u_branch1_ram.u_macro
+   METAL_ECO FAIL u_delay_line.u_branch1_ram.u_macro/A_ADDR[7] at ratio 229.8: no jumper fits (...)
+   METAL_ECO FAIL edit line 8: reg_clk root does not fit, Metal2 (1334680, 400, 1335080, 1040) within 10.420 um of (...)
+   METAL_ECO FAIL edit line 6: core_clk already has a Metal2 wire of 0.40 um on its pin, nothing to mend
+
 ``make picture`` drew ``doc/layout.png`` from the final database. At 900 px
 the root wire and the jumpers are far below a pixel, and the file came out
 byte for byte the one of release 1.1. Table 2 sets release 1.3 against
