@@ -528,6 +528,11 @@ proc close_round {index route_args} {
         set wires  [concat [plan_electrical_buffers] [plan_sram_output_buffers]]
         set shift  [plan_shift_chains $build/$tag.odb $build/$tag.spef]
         set holds  [plan_hold_cells]
+        # The SRAM leads are read again on this round's extraction: in run
+        # 031 round 1 planned u_bank0_branch1_half1 at 0.461 ns, the routed
+        # chains gave 0.507, and no later round looked again
+        set ::close_shift [dict create]
+        set trims  [plan_close_trims {}]
         set diodes [plan_antenna_diodes $build/reports/5_4_antenna_ratios.rpt]
         set diodes [concat $diodes [plan_macro_antenna_diodes $build/reports/5_4_antenna_ratios.rpt $diodes]]
     }
@@ -537,12 +542,21 @@ proc close_round {index route_args} {
     # own: in run 025 the stage ended at +0.064 ns, the repair's margin being
     # ROUTED_SETUP_MARGIN (0.05 ns), on paths from one register through a
     # sg13g2_buf_1 fanout buffer
+    # Fast hold under CLOSE_HOLD_TARGET does the same: run 031 ended at
+    # +0.034 ns, the margin of the round 2 repair (0.05 ns) having been
+    # eaten by the route that followed it, and no later round repaired
     set setup_short 0
+    set hold_short  0
     if {$index > 1 || !$::env(CLOSE_BALANCE)} {
         set worst [close_worst_setup]
         if {$worst < $::env(CLOSE_SETUP_TARGET)} {
             set setup_short 1
             puts [format "CLOSE: slow setup %.3f ns under %.3f ns" $worst $::env(CLOSE_SETUP_TARGET)]
+        }
+        set worst [sta::worst_slack_scene [sta::find_scene fast] min]
+        if {$worst < $::env(CLOSE_HOLD_TARGET)} {
+            set hold_short 1
+            puts [format "CLOSE: fast hold %.3f ns under %.3f ns" $worst $::env(CLOSE_HOLD_TARGET)]
         }
     }
     puts "CLOSE: round $index, $misses corner checks with negative slack,\
@@ -550,7 +564,7 @@ proc close_round {index route_args} {
           [llength $swaps] driver swaps, [llength $shift] shift-mode hold chains, [llength $holds] hold cells,\
           [llength $diodes] nets above $::env(ANTENNA_NEAR)% of the antenna limit"
     set edits [expr {[llength $balance] + [llength $trims] + [llength $wires] + [llength $swaps] +
-                     [llength $shift] + [llength $holds] + [llength $diodes] + $setup_short}]
+                     [llength $shift] + [llength $holds] + [llength $diodes] + $setup_short + $hold_short}]
     if {$index > $::env(CLOSE_ROUNDS)} {
         return 0
     }
@@ -585,9 +599,10 @@ proc close_round {index route_args} {
         }
         repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)
         repair_timing -setup_margin [expr {max($::env(ROUTED_SETUP_MARGIN), $::env(CLOSE_SETUP_TARGET))}] \
-            -hold_margin $::env(ROUTED_HOLD_MARGIN) -repair_tns 100 -verbose
+            -hold_margin [expr {max($::env(ROUTED_HOLD_MARGIN), $::env(CLOSE_HOLD_TARGET))}] -repair_tns 100 -verbose
     }
     place_changed $before
+    trunk_pin_rule
     take_up_trunks
     global_route -end_incremental -congestion_report_file $build/reports/${tag}_congestion.rpt
     foreach blockage $closed {
@@ -677,74 +692,16 @@ proc plan_macro_antenna_diodes {report planned} {
         if {$db_net eq "NULL"} {
             error "antenna report names $name, a net not in the database"
         }
-        set protected [expr {$name in $names}]
-        foreach iterm [$db_net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_DIODE)} {
-                set protected 1
-            }
-        }
-        if {$protected} continue
+        # A diode elsewhere on the net is no reason to leave the pin out: the
+        # report's required ratio already counts each diode from the metal
+        # that joins it (run 031: A_DIN[3] of an FFT buffer SRAM, with two
+        # diodes on its net, at 97.7% alone, 209.2 in the strict reading)
+        if {$name in $names} continue
         puts [format "CLOSE: antenna %-40s %-48s %.1f%% of the limit with the SRAM's own ratio" \
                   $name $pin [expr {100 * $share}]]
         lappend plan [list $name $pin]
     }
     return $plan
-}
-
-# ----------------------------------------------------------------------------
-# Trunk rule at small buffer pins
-# ----------------------------------------------------------------------------
-
-# The two-cut Via1 of the trunk rule needs 0.70 um of Metal1 along the pin.
-# The ECO stage's balance chain put an sg13g2_buf_2 (input 0.385 x 0.380
-# um) at the core_clk root against the next cell, and the via's Metal1
-# reached that cell's Metal1 (6 spacing markers the router could not clear,
-# run 031). A trunk whose first-level pins cannot all hold the via inside
-# their shape therefore takes a rule of the same widths and spacings whose
-# two-cut vias start at Via2, and the Via1 on each buffer pin is then the
-# pin access point's own.
-proc trunk_pin_rule {} {
-    set block [ord::get_db_block]
-    set tech  [ord::get_db_tech]
-    set via   [$tech findVia [lindex $::env(TRUNK_VIAS) 0]]
-    set width 0
-    set height 0
-    foreach box [$via getBoxes] {
-        if {[[$box getTechLayer] getName] eq "Metal1"} {
-            set width  [$box getDX]
-            set height [$box getDY]
-        }
-    }
-    if {$width == 0} {
-        error "[lindex $::env(TRUNK_VIAS) 0] has no Metal1 shape"
-    }
-    set rule ""
-    foreach port {core_clk reg_clk} {
-        set net [[$block findBTerm $port] getNet]
-        set small {}
-        foreach iterm [$net getITerms] {
-            set holds 0
-            foreach geometry [$iterm getGeometries] {
-                lassign $geometry layer box
-                if {[$layer getName] eq "Metal1" && [$box dx] >= $width && [$box dy] >= $height} {
-                    set holds 1
-                }
-            }
-            if {!$holds} {
-                lappend small [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            }
-        }
-        if {![llength $small]} continue
-        if {$rule eq ""} {
-            set rule clock_trunk_pins
-            create_ndr -name $rule -width {Metal1:TopMetal2 *2} -spacing {Metal1:TopMetal2 *2}
-            foreach name [lrange $::env(TRUNK_VIAS) 1 end] {
-                [$block findNonDefaultRule $rule] addUseVia [$tech findVia $name]
-            }
-        }
-        assign_ndr -ndr $rule -net [$net getName]
-        puts "CLOSE: trunk [$net getName] takes rule $rule, pins too small for a two-cut Via1: [join $small {, }]"
-    }
 }
 
 # ----------------------------------------------------------------------------
@@ -758,7 +715,6 @@ set_wire_parasitics
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
-trunk_pin_rule
 
 set drc_report $build/reports/5_4_route_drc.rpt
 set route_args [list -output_drc $drc_report -drc_report_iter_step 5 \

@@ -552,8 +552,12 @@ proc plan_shift_chains {odb spef} {
 # after each route acts only on nets that break the rule, so a net that ends
 # just under it gets no diode: in run 018 the input of fanout28116 read 199.65
 # of 200, and the kit's deck, counting a diode only from the metal that joins
-# it, found it and two more nets over. A net that already has a diode is left
-# out, because the checker then reads it far below the limit.
+# it, found it and two more nets over. A net that already has a diode is not
+# left out: the checker, like the deck, counts a diode at a gate only from
+# the metal that joins them, so a gate that reads near the limit is near it
+# whatever diodes the net has elsewhere (run 031: A_DIN[3] of a delay SRAM
+# at 97.7% with two diodes that joined it only at Metal5, 209.2 in the
+# strict reading).
 proc plan_antenna_diodes {report} {
     check_antennas -verbose -report_file $report
     set near [expr {$::env(ANTENNA_NEAR) / 100.0}]
@@ -584,13 +588,6 @@ proc plan_antenna_diodes {report} {
         if {$db_net eq "NULL"} {
             error "antenna report names $name, a net not in the database"
         }
-        set protected 0
-        foreach iterm [$db_net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_DIODE)} {
-                set protected 1
-            }
-        }
-        if {$protected} continue
         puts [format "ECO: antenna %-48s %-40s %.1f%% of the limit" $name $pin [expr {100 * $share}]]
         lappend plan [list $name $pin]
     }
@@ -786,6 +783,75 @@ proc route_changed {route_args report} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Trunk rule at small buffer pins
+# ----------------------------------------------------------------------------
+
+# The two-cut Via1 of the trunk rule needs 0.70 um of Metal1 along the pin.
+# The ECO stage's balance chain put an sg13g2_buf_2 (input 0.385 x 0.380
+# um) at the core_clk root against the next cell, and the via's Metal1
+# reached that cell's Metal1 (6 spacing markers the router could not clear,
+# run 031). A trunk whose first-level pins cannot all hold the via inside
+# their shape therefore takes a rule of the same widths and spacings whose
+# two-cut vias start at Via2, and the Via1 on each buffer pin is then the
+# pin access point's own. The ECO and closing rounds apply it after each
+# placement change and before the trunks are routed again, so that the
+# ECO stage's own route already keeps it (run 031 applied it only at the
+# start of the closing stage, and 5_3 ended with the markers and a default
+# width Metal2 piece at the buffer).
+proc trunk_pin_rule {} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set via   [$tech findVia [lindex $::env(TRUNK_VIAS) 0]]
+    set width 0
+    set height 0
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "Metal1"} {
+            set width  [$box getDX]
+            set height [$box getDY]
+        }
+    }
+    if {$width == 0} {
+        error "[lindex $::env(TRUNK_VIAS) 0] has no Metal1 shape"
+    }
+    set rule ""
+    foreach port {core_clk reg_clk} {
+        set net [[$block findBTerm $port] getNet]
+        set small {}
+        foreach iterm [$net getITerms] {
+            set holds 0
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer box
+                if {[$layer getName] eq "Metal1" && [$box dx] >= $width && [$box dy] >= $height} {
+                    set holds 1
+                }
+            }
+            if {!$holds} {
+                lappend small [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        if {![llength $small]} continue
+        if {$rule eq ""} {
+            set rule clock_trunk_pins
+            if {[$block findNonDefaultRule $rule] eq "NULL"} {
+                create_ndr -name $rule -width {Metal1:TopMetal2 *2} -spacing {Metal1:TopMetal2 *2}
+                foreach name [lrange $::env(TRUNK_VIAS) 1 end] {
+                    [$block findNonDefaultRule $rule] addUseVia [$tech findVia $name]
+                }
+            }
+        }
+        set held [$net getNonDefaultRule]
+        if {$held ne "NULL" && [$held getName] eq $rule} continue
+        assign_ndr -ndr $rule -net [$net getName]
+        # Taken up inside the round's incremental global route, so that the
+        # net is routed again under its new rule
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO: trunk [$net getName] takes rule $rule, pins too small for a two-cut Via1: [join $small {, }]"
+    }
+}
+
 # Returns 1 when the round changed the database
 proc routed_round {index route_args} {
     set build $::build
@@ -868,6 +934,7 @@ proc routed_round {index route_args} {
     repair_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
         -repair_tns 100 -verbose
     place_changed $before
+    trunk_pin_rule
     take_up_trunks
     global_route -end_incremental -congestion_report_file $build/reports/${tag}_congestion.rpt
     foreach blockage $closed {

@@ -272,16 +272,21 @@ ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_T
 # CLOSE_CAP_MARGIN: % below the SRAM views' output limit at which an SRAM
 #   output net gets a buffer (run 022: 64.12 fF against 64 in sign-off)
 # CLOSE_SETUP_TARGET: slow setup slack (ns) under which a later round runs
-#   the repair with this margin; release 1.0 ended at +0.086 ns
+#   the repair with this margin; release 1.0 ended at +0.086 ns, release 1.3
+#   at +0.152 ns and run 031 at +0.129 ns
+# CLOSE_HOLD_TARGET: fast hold slack (ns) under which a later round runs
+#   the repair with this margin; run 031 ended at +0.034 ns after a repair at
+#   0.05 ns, release 1.3 at +0.051 ns
 CLOSE_ROUNDS       ?= 4
 CLOSE_BALANCE      ?= 1
 CLOSE_SKEW_TARGET  ?= 0.46
 CLOSE_STAGE_SPREAD ?= 1.15
 CLOSE_SETUP_FLOOR  ?= 0.09
 CLOSE_CAP_MARGIN   ?= 8
-CLOSE_SETUP_TARGET ?= 0.10
+CLOSE_SETUP_TARGET ?= 0.17
+CLOSE_HOLD_TARGET  ?= 0.07
 CLOSE_VARS         := CLOSE_ROUNDS CLOSE_BALANCE CLOSE_SKEW_TARGET CLOSE_STAGE_SPREAD CLOSE_SETUP_FLOOR CLOSE_CAP_MARGIN \
-                      CLOSE_SETUP_TARGET
+                      CLOSE_SETUP_TARGET CLOSE_HOLD_TARGET
 
 # Metal-only ECO (metal_eco.py) on the closed database: routing edits from
 # METAL_EDITS, each new shape kept METAL_SPACING_MARGIN (um) over the layer's
