@@ -255,15 +255,15 @@ METAL_CASES := tests/cases/metal_eco
 METAL_STAGE  = openroad -python -no_init flow/metal_eco.py
 .PHONY: metal-eco-selftest
 metal-eco-selftest:
-	test -f $(FLOW_BUILD)/5_4_close.odb
+	test -f $(FLOW_BUILD)/5_4_taper.odb
 	rm -rf $(CHECKS)/metal_bad
 	for bad in no_pin no_room root_no_room root_whole; do \
 	    mkdir -p $(CHECKS)/metal_bad/$$bad/reports && \
-	    ln -s $(abspath $(FLOW_BUILD))/5_4_close.odb $(CHECKS)/metal_bad/$$bad/5_4_close.odb || exit 1; \
+	    ln -s $(abspath $(FLOW_BUILD))/5_4_taper.odb $(CHECKS)/metal_bad/$$bad/5_4_taper.odb || exit 1; \
 	done
-	rm $(CHECKS)/metal_bad/root_no_room/5_4_close.odb
-	$(OPENROAD) -python scripts/trunk_fault.py $(FLOW_BUILD)/5_4_close.odb \
-	    $(CHECKS)/metal_bad/root_no_room/5_4_close.odb reg_clk open-root
+	rm $(CHECKS)/metal_bad/root_no_room/5_4_taper.odb
+	$(OPENROAD) -python scripts/trunk_fault.py $(FLOW_BUILD)/5_4_taper.odb \
+	    $(CHECKS)/metal_bad/root_no_room/5_4_taper.odb reg_clk open-root
 	! $(FLOW_ENV) FLOW_BUILD=$(CHECKS)/metal_bad/no_pin METAL_EDITS=$(METAL_CASES)/no_pin.txt \
 	    $(METAL_STAGE) > $(CHECKS)/metal_bad/no_pin.log 2>&1
 	grep -q "^METAL_ECO FAIL edit line 6: no connected pin A_ADDR\[12\]" $(CHECKS)/metal_bad/no_pin.log
@@ -299,6 +299,10 @@ trunk-widths-selftest:
 	    $(CHECKS)/trunk_bad/narrow.log
 	! $(OPENROAD) -python scripts/trunk_widths.py $(FLOW_BUILD)/3_4_place.odb > $(CHECKS)/trunk_bad/place.log
 	grep -q "^TRUNK_WIDTHS FAIL core_clk has no wire, so .* is not routed" $(CHECKS)/trunk_bad/place.log
+	@test -f $(RELEASE13_ODB) || { echo "trunk-widths-selftest: $(RELEASE13_ODB) missing, run make release13"; exit 1; }
+	! $(OPENROAD) -python scripts/trunk_widths.py $(RELEASE13_ODB) > $(CHECKS)/trunk_bad/release13.log
+	grep -q "^TRUNK_WIDTHS FAIL [a-z_]* Via[0-9]_[A-Za-z0-9_]* at .* has 1 cut on Via[0-9], and a two-cut via fits there" \
+	    $(CHECKS)/trunk_bad/release13.log
 
 # The weight SRAM clocked near the root, and the placed database
 clock-report-selftest:
@@ -327,10 +331,44 @@ scan-shift-selftest:
 	    --out $(CHECKS)/scan_bad/run
 
 # ----------------------------------------------------------------------------
+# Release 1.3's final database
+# ----------------------------------------------------------------------------
+
+# Release 1.3 (commit 7247481) rebuilt in a worktree of its own commit. Its
+# build folder starts from this build's stage files and stamps up to
+# 5_1_groute, which release 1.4 leaves as they were; the stamps then decide
+# which stages run again (from 5_2_droute, about 3 hours). The trunk self
+# test and base-layers-release13 read its final database.
+RELEASE13_COMMIT := 7247481
+RELEASE13_BUILD  := $(BUILD)/release13
+RELEASE13_ODB    ?= $(RELEASE13_BUILD)/build/flow/final/$(DESIGN).odb
+RELEASE13_GDS    ?= $(RELEASE13_BUILD)/build/flow/final/$(DESIGN).gds
+RELEASE13_REUSED := 1_synth 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_gplace 3_2_stitch \
+                    3_3_resize 3_4_place 4_1_cts 4_2_sram 4_3_repair 5_1_groute
+.PHONY: release13 base-layers-release13
+
+release13: $(FLOW_BUILD)/5_1_groute.odb
+	rm -rf $(RELEASE13_BUILD)
+	git worktree prune
+	git worktree add --detach $(RELEASE13_BUILD)/tree $(RELEASE13_COMMIT)
+	mkdir -p $(RELEASE13_BUILD)/build/flow/stamps $(RELEASE13_BUILD)/build/flow/logs $(RELEASE13_BUILD)/build/flow/reports
+	ln -s $(abspath $(RELEASE13_BUILD))/build $(RELEASE13_BUILD)/tree/build
+	cp -a $(FLOW_BUILD)/pin_order.txt $(RELEASE13_BUILD)/build/flow/
+	for stage in $(RELEASE13_REUSED); do \
+	    cp -a $(FLOW_BUILD)/stamps/$$stage.hash $(FLOW_BUILD)/stamps/$$stage.hash.inputs \
+	        $(RELEASE13_BUILD)/build/flow/stamps/ || exit 1; \
+	    cp -a $(FLOW_BUILD)/$$stage.* $(RELEASE13_BUILD)/build/flow/ || exit 1; \
+	done
+	$(MAKE) -C $(RELEASE13_BUILD)/tree final
+
+base-layers-release13:
+	$(MAKE) base-layers BASE_BEFORE_GDS=$(RELEASE13_GDS) BASE_BEFORE_ODB=$(RELEASE13_ODB)
+
+# ----------------------------------------------------------------------------
 # Base layers of a metal-only ECO
 # ----------------------------------------------------------------------------
 
-# The before files are the closed database of stage 5_4_close taken through
+# The before files are the closed database of stage 5_4_taper taken through
 # the final stage alone, in build/flow/base, and the after files the final
 # files of the metal-only stage. Release 1.1's own files can be named instead.
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
@@ -344,10 +382,10 @@ BASE_BEFORE      = --before-gds $(BASE_BEFORE_GDS) --before-odb $(BASE_BEFORE_OD
 BASE_BAD        := $(CHECKS)/base_bad
 .PHONY: base-layers base-layers-selftest
 
-$(BASE_BUILD)/final/$(DESIGN).gds: $(FLOW_STAMPS)/6_final.hash $(FLOW_BUILD)/5_4_close.odb
+$(BASE_BUILD)/final/$(DESIGN).gds: $(FLOW_STAMPS)/6_final.hash $(FLOW_BUILD)/5_4_taper.odb
 	rm -rf $(BASE_BUILD)
 	mkdir -p $(BASE_BUILD)/final $(BASE_BUILD)/reports $(BASE_BUILD)/logs
-	ln -s $(abspath $(FLOW_BUILD))/5_4_close.odb $(BASE_BUILD)/5_5_metal.odb
+	ln -s $(abspath $(FLOW_BUILD))/5_4_taper.odb $(BASE_BUILD)/5_5_metal.odb
 	$(FLOW_ENV) FLOW_BUILD=$(BASE_BUILD) $(call openroad_at,$(FINAL_THREADS)) flow/final.tcl \
 	    > $(BASE_BUILD)/logs/6_final.log 2>&1
 	$(FLOW_ENV) FLOW_BUILD=$(BASE_BUILD) $(KLAYOUT) -zz -r flow/stream.py > $(BASE_BUILD)/logs/6_stream.log 2>&1

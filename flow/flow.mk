@@ -401,7 +401,8 @@ $(eval $(call flow_stamp,5_3_eco,$(FLOW_STAMPS)/5_2_droute.hash flow/eco.tcl flo
     flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES ECO_THREADS))
 $(eval $(call flow_stamp,5_4_close,$(FLOW_STAMPS)/5_3_eco.hash flow/close.tcl flow/eco.tcl flow/eco_round.tcl flow/shift_hold.tcl \
     flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) $(FUNC_SDC) $(SHIFT_SDC),$(CLOSE_VARS) $(ECO_VARS) $(ROUTED_ECO_VARS) $(ROUTE_VARS) $(CTS_VARS) RCX_RULES TRUNK_VIAS CLOSE_THREADS))
-$(eval $(call flow_stamp,5_5_metal,$(FLOW_STAMPS)/5_4_close.hash flow/metal_eco.py $(METAL_EDITS) $(SC_LEF) $(MACRO_LEFS),$(METAL_VARS)))
+$(eval $(call flow_stamp,5_4_taper,$(FLOW_STAMPS)/5_4_close.hash flow/trunk_taper.py flow/metal_eco.py,METAL_SPACING_MARGIN))
+$(eval $(call flow_stamp,5_5_metal,$(FLOW_STAMPS)/5_4_taper.hash flow/metal_eco.py $(METAL_EDITS) $(SC_LEF) $(MACRO_LEFS),$(METAL_VARS)))
 $(eval $(call flow_stamp,6_final,$(FLOW_STAMPS)/5_5_metal.hash flow/final.tcl flow/stream.py $(COMMON_TCL) $(FUNC_SDC),$(FINAL_VARS) DECAP_CELLS FINAL_THREADS))
 $(eval $(call flow_stamp,7_handoff,$(FLOW_STAMPS)/6_final.hash flow/handoff.tcl flow/extract.tcl $(COMMON_TCL) $(TIMING_TCL) \
     $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER),$(FINAL_VARS) $(CORNER_VARS) $(HANDOFF_VARS) RC_CORNER_SCALES HANDOFF_THREADS))
@@ -464,8 +465,13 @@ FINAL_DIR := $(FLOW_BUILD)/final
 $(FLOW_BUILD)/5_4_close.odb: $(FLOW_STAMPS)/5_4_close.hash $(FLOW_BUILD)/5_3_eco.odb
 	$(call flow_run,5_4_close,$(call openroad_at,$(CLOSE_THREADS)) flow/close.tcl)
 
+# Default-width pieces of the clock trunks widened to their rule, where
+# they keep spacing (flow/trunk_taper.py)
+$(FLOW_BUILD)/5_4_taper.odb: $(FLOW_STAMPS)/5_4_taper.hash $(FLOW_BUILD)/5_4_close.odb
+	$(call flow_run,5_4_taper,openroad -python -no_init flow/trunk_taper.py)
+
 # An edit list without edits copies the closed database
-$(FLOW_BUILD)/5_5_metal.odb: $(FLOW_STAMPS)/5_5_metal.hash $(FLOW_BUILD)/5_4_close.odb
+$(FLOW_BUILD)/5_5_metal.odb: $(FLOW_STAMPS)/5_5_metal.hash $(FLOW_BUILD)/5_4_taper.odb
 	$(call flow_run,5_5_metal,openroad -python -no_init flow/metal_eco.py)
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_STAMPS)/6_final.hash $(FLOW_BUILD)/5_5_metal.odb
@@ -504,7 +510,7 @@ cts: $(FLOW_BUILD)/4_3_repair.odb
 groute: $(FLOW_BUILD)/5_1_groute.odb
 route: $(FLOW_BUILD)/5_2_droute.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
-close: $(FLOW_BUILD)/5_4_close.odb
+close: $(FLOW_BUILD)/5_4_taper.odb
 metal: $(FLOW_BUILD)/5_5_metal.odb
 final: $(FINAL_DIR)/$(DESIGN).gds
 

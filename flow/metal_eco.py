@@ -3,6 +3,10 @@
 # Metal-only ECO on the closed database
 # ============================================================================
 
+# The closed database is that of stage 5_4_taper, the closing stage's
+# database with its trunk tapers widened (flow/trunk_taper.py), which reads
+# this file's wire procedures.
+
 # Edits change wires and vias of signal nets on Metal1 to TopMetal1 and
 # nothing else: no instance is added, moved, resized or swapped, and the
 # supply nets are not read for writing. The router does not run again, so a
@@ -23,7 +27,7 @@ def fail(message):
 
 
 BUILD = os.environ.get("FLOW_BUILD", "build/flow")
-SOURCE = os.path.join(BUILD, "5_4_close.odb")
+SOURCE = os.path.join(BUILD, "5_4_taper.odb")
 TARGET = os.path.join(BUILD, "5_5_metal.odb")
 REPORT = os.path.join(BUILD, "reports", "5_5_metal.rpt")
 EDITS = os.environ.get("METAL_EDITS", "flow/metal_edits.txt")
@@ -134,6 +138,7 @@ def decode_paths(wire, tolerant=False):
                            width=decoder.getLayer().getWidth())
             paths.append(current)
         elif op == odb.dbWireDecoder.RULE and tolerant:
+            current["rule"] = decoder.getRule()
             current["width"] = max(current["width"], decoder.getRule().getWidth())
         elif op in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE,
                     odb.dbWireDecoder.VIA, odb.dbWireDecoder.RULE):
@@ -164,7 +169,10 @@ def encode_paths(wire, paths):
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     for path in paths:
-        encoder.newPath(path["layer"], path["type"])
+        if path.get("rule") is not None:
+            encoder.newPath(path["layer"], path["type"], path["rule"])
+        else:
+            encoder.newPath(path["layer"], path["type"])
         for x, y, ext in path["points"]:
             if ext is None:
                 encoder.addPoint(x, y)
@@ -768,4 +776,5 @@ def main():
         stream.write("\n".join(report_lines) + "\n")
 
 
-main()
+if __name__ == "__main__":
+    main()
