@@ -264,14 +264,14 @@ density rules, finds no violation (run 026).
 The sign-off's antenna check on the routed database finds no violation.
 The kit's KLayout antenna deck finds none in the GDS (``make
 antenna-deck``), and neither does its stricter reading, which credits a
-diode only from the metal that joins it (``make antenna-strict``, run 029).
-Run 031 fails that reading at two gates of
-``u_fft_buffers.u_bank1_branch1_half0.u_macro`` (209.2) and is not released.
+diode only from the metal that joins it (``make antenna-strict``, run 032).
 In release 1.1 that reading found the gate on pin ``A_ADDR[7]`` of the SRAM
-``u_delay_line.u_branch1_ram.u_macro`` at a ratio of 230.9 against 200. Release 1.2
-mends it by two jumpers of the metal-only stage (section 11), which take the
-gate to 85.5 (run 028). Every net whose ratio on the routed wires came
-within 90% of its limit carries a protection diode. The block's pins carry
+``u_delay_line.u_branch1_ram.u_macro`` at a ratio of 230.9 against 200, which
+releases 1.2 and 1.3 mended by two jumpers of the metal-only stage (section
+11). In release 1.4 the routing stages give that pin a diode that joins it
+at Metal2. Every gate whose ratio on the routed wires came within 90% of
+its limit, with an SRAM pin's own declared ratio added, got a protection
+diode placed at its pin. The block's pins carry
 no diode of the block for wiring outside it, so the chip's router must
 protect the nets that it routes to them by its own rules.
 
@@ -295,14 +295,17 @@ Metal1, and with them the placement of every instance. The supply grid,
 TopMetal2 and TopVia2 are frozen as well. A metal-only ECO changes signal
 wiring and vias on Metal1 to TopMetal1 and nothing else.
 
-The flow after release 1.3 (run 031, not signed off) changes the base. Its
-closing stage adds protection diodes at SRAM pins, and its routing stages
-route both clock trunks with two-cut vias, from which the ECO and closing
-stages decide other cells, so its instances differ from release 1.3's
-(241,049 against 241,089). The abstract and both timing models in
-``handoff/`` are run 031's, with the same pins, outline and pin order. An
-integrator who takes release 1.3 takes the views of commit 7247481, and
-one who takes run 031 takes its GDS, SPEF and netlist as a whole.
+Release 1.4 is a base release. Its routing stages add protection diodes at
+near-limit gates and SRAM pins and route both clock trunks with two-cut
+vias, from which the ECO and closing stages decide other cells, so its
+instances differ from release 1.3's (241,067 against 241,089). Every
+stage up to the global route is release 1.1's, and the outline, the pins
+and the pin order stay. The GDS, the SPEF and the netlist are new as a whole, and so are both
+timing models in ``handoff/``; the abstract is unchanged. An integrator who
+takes release 1.4 takes all of its views from commit d70585c and none from
+an earlier release. The trunks' vias at the block's clock ports are
+two-cut, and the ``core_clk`` Metal2 pin is met by a 0.40 um wire as
+before.
 
 An edit is a line of ``flow/metal_edits.txt``. The stage has two kinds,
 listed in table 11.1.
@@ -318,16 +321,16 @@ listed in table 11.1.
    ==========  ================================  ==========================================================
 
 The stage ``5_5_metal`` finds the net from the pin or the port, makes
-the edits on the closed database of stage ``5_4_close``, and writes
+the edits on the closed database of stage ``5_4_taper``, and writes
 ``build/flow/5_5_metal.odb``, from which ``make final`` and ``make handoff``
 write the GDS and the views as before. Its report
 ``build/flow/reports/5_5_metal.rpt`` lists each gate's antenna ratio before
 and after the edit. Releases 1.2 and 1.3 took two connections of the
 address net ``A_ADDR[7]`` of ``u_delay_line.u_branch1_ram.u_macro`` off
-Metal3 and drew a root wire at ``reg_clk`` (flow README, section 12.4).
-In run 031 the routing stages leave both trunk roots whole and give that
-net a diode, so the edit list is empty and the stage copies the closed
-database.
+Metal3 and drew a root wire at ``reg_clk`` (flow README, section 12.5).
+In release 1.4 the routing stages leave both trunk roots whole and give
+that net a diode, so the edit list is empty and the stage copies the
+closed database of stage ``5_4_taper``.
 
 ``make base-layers`` compares the GDS after the stage with the GDS of the
 closed database, streamed by the same final stage, by XOR of every layer

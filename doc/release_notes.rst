@@ -27,6 +27,9 @@ commit's design and flow. Table 1.1 lists the releases.
                      folder at pinned threads      31 passed                  base-layer check, threads pinned by stage
    1.3      7247481  run 030, from an empty        run 030, SIGNOFF PASS,     metal-only root wire at ``reg_clk``, trunk
                      folder at pinned threads      31 passed                  check walking each trunk from its port
+   1.4      d70585c  run 032, stages 5_3 on from   run 032, SIGNOFF PASS      base release: trunks whole with two-cut vias
+                     run 031's 5_2 database                                   from the routing stages, diodes at near-limit
+                                                                              gates, no metal-only edit
    =======  =======  ============================  =========================  ===============================================
 
 Table 1.2 compares the releases. Each figure comes from the release's
@@ -61,6 +64,7 @@ release 1.1).
 
 Releases 1.2 and 1.3 give every figure of release 1.1 in the table (runs
 029 and 030), and the strict antenna reading passes on both (section 4.3).
+Release 1.4's figures are in section 6.3.
 The power figures rest on the typical corner of the cells and SRAMs and are
 estimates.
 
@@ -433,37 +437,46 @@ each OpenROAD session is unchanged. This release found no metal-only cause
 for it, so taking both trunk wires up before a session's first route stays
 for the next base release.
 
-6 Run 031, a candidate for release 1.4
-======================================
+6 Release 1.4
+=============
 
-Run 031 built the flow that follows release 1.3 (commit a35eb7f) from an
-empty folder. Its recording run gave SIGNOFF PASS, but the strict antenna
-reading and one SRAM clock lead missed their targets, so it is not a
-release and release 1.3 stays the signed-off release. Both misses stand in
-``signoff/pending``.
+6.1 Release commit
+------------------
 
-6.1 Changes
+Release 1.4 is commit d70585c, where the release run (``make signoff
+SIGNOFF_ARGS="--release -j 14"``) gave SIGNOFF PASS on the build of run
+032. The recording run had run at e36f48f on the same build, with the
+locked limits compared and an edit of the flow README not yet committed,
+and d70585c holds its ``runs/signoff.csv``. Run 031
+had built the first candidate: its recording run gave SIGNOFF PASS, but
+one SRAM clock lead (0.507 ns) and the strict antenna reading (209.2 at two
+gates of one SRAM) missed, and it was not released (its record,
+``runs/031_release14.rst``).
+
+6.2 Changes
 -----------
 
 The RTL, the testbench, the outline, the pins, the modes and the targets
-are unchanged, and every stage database up to the global route (synthesis,
-floorplan, grid, placement, clock tree and repair) is byte for byte
-release 1.3's. The routing stages change:
+are unchanged, and every stage database up to the global route is byte for
+byte release 1.3's. The routing stages change, and with them the base:
 
-- The trunk rule ``clock_trunk`` gets the kit's two-cut vias before the
-  first detailed route, so the router draws every trunk via with two cuts.
-  The closing stage gives a trunk whose first-level pins cannot hold a
-  two-cut Via1 a rule whose two-cut vias start at Via2 (``core_clk``, whose
-  two ``sg13g2_buf_2`` inputs are 0.385 x 0.380 um).
+- The trunk rule ``clock_trunk`` has the kit's two-cut vias, so the router
+  draws every trunk via with two cuts. A trunk whose first-level pins cannot
+  hold a two-cut Via1 (``core_clk``, two ``sg13g2_buf_2`` inputs of 0.385 x
+  0.380 um) gets a rule whose two-cut vias start at Via2, in every ECO and
+  closing round that changes it.
 - The ECO and closing stages take both trunks up inside the incremental
   global route before their first detailed route. The router's first pass
-  in a session loses the Metal2 run from each trunk's port otherwise (run
-  028), with or without the rule, at any width and with the pin access
-  kept (run 031).
-- The closing rounds read each SRAM input pin of the antenna report with
-  the ratio that the SRAM declares behind the pin (``ANTENNAMAXAREACAR``)
-  added, and give a net over 90% of the limit a diode at that pin. The
-  checker leaves that ratio out, and the kit's deck counts it.
+  in a session loses the Metal2 run from each trunk's port otherwise.
+- Stage ``5_4_taper`` gives trunk pieces that the router tapered to default
+  width the rule's width where they keep spacing: one 1.26 um Metal2 piece
+  at the ``core_clk`` root.
+- Near-limit gates get a diode whatever diodes their net has elsewhere, and
+  SRAM input pins are read with the ratio that the SRAM declares behind the
+  pin (``ANTENNAMAXAREACAR``) added. The checker and the kit's deck both
+  count a diode only from the metal that joins it.
+- The closing rounds read the SRAM leads again on each round's extraction,
+  and repair setup to 0.17 ns and hold to 0.07 ns.
 - The metal-only stage has no edit and copies the closed database. The
   specification's trunk rule has a second clause, two cuts on every via
   from the pin to the first buffer inputs, and the trunk check fails a
@@ -471,26 +484,23 @@ release 1.3's. The routing stages change:
 
 The diodes lie under Metal1, and the new trunk vias change the detailed
 route, from which the ECO and closing stages decide their hold cells,
-buffers, balance chains and diodes. The build is therefore a base change
-(241,049 instances against release 1.3's 241,089).
+buffers, balance chains and diodes. Release 1.4 is therefore a base release
+(241,067 instances against release 1.3's 241,089).
 
-6.2 Results
+6.3 Results
 -----------
 
-Both trunks are twice default width from the port pin in the closed and
-final databases, with two cuts on ten vias and one cut on the Via1 of the
-two ``sg13g2_buf_2`` inputs. The ECO stage's database fails the trunk
-check and holds six router markers, which the closing stage clears. The
-``A_ADDR[7]`` gate that the strict reading named in release 1.1 now meets a
-diode at Metal2 and reads 0.91, but two gates of
-``u_fft_buffers.u_bank1_branch1_half0.u_macro`` read 209.2 against 200.
-Their net carries two diodes that join it only at Metal5, and the closing
-stage's reading leaves out nets that already carry a diode.
-The clock report finds ``u_fft_buffers.u_bank0_branch1_half1.u_macro``
-clocked 0.507 ns before its registers, against 0.3 to 0.5 ns. Slow setup
-is +0.129 ns and fast hold +0.034 ns, both below release 1.3's, the
-register skew 0.498 ns, peak power 61.20 mW, utilization 53.53%, IR drop
-at 1.25 times peak 0.504% and 0.524%, and the worst EM ratio 0.654. The
-router reports no marker, and DRC and LVS pass. The abstract and both
-timing models changed and were committed to ``handoff/``, and the hand-off
-check passes within -1.2 to +1.4 ps. Run 031's record gives the detail.
+Both trunks are twice default width from the port pin on the closed and
+final databases, with two cuts on eleven vias and one cut on the Via1 of
+the two ``sg13g2_buf_2`` inputs. The strict and kit readings of the
+antenna deck find no gate over the limit. The ``A_DIN[3]`` gate of
+``u_fft_buffers.u_bank1_branch1_half0.u_macro``, which read 209.2 in run
+031, now meets a diode at Metal3 and reads 12.4. SRAM clock leads are
+0.394 to 0.476 ns. Slow setup is +0.178 ns, fast hold +0.043 ns (below
+release 1.3's +0.051 ns, at the scan input of
+``u_domain_bridge.csi_shift[4]``), the register skew 0.488 ns, peak power
+61.22 mW, utilization 53.55%, IR drop at 1.25 times peak 0.505% and
+0.524%, and the worst EM ratio 0.654. The router reports no marker, and DRC
+and LVS pass. Both timing models changed and were committed to
+``handoff/``, the abstract did not, and the hand-off check passes within
+-1.3 to +1.5 ps. Run 032's record gives the detail.
