@@ -285,11 +285,44 @@ decided their cells. The final database holds 241,067 instances (release
 stage's database and the final one, since the metal-only stage copies it.
 
 ``make release13`` rebuilds release 1.3's final database in a worktree of
-commit 7247481, from this build's stage files up to ``5_1_groute``. Its
-rebuild ran beside this run at its pinned thread counts, and its
-``5_2_droute`` and ``5_3_eco`` databases are byte for byte run 030's
-(19a333bafc2b, a1338fff7142). The comparison of release 1.4 with release
-1.3's final database had not run when this record was written.
+commit 7247481, from this build's stage files up to ``5_1_groute``. The
+rebuild ran beside this run at its pinned thread counts (by the same steps,
+written as the target afterwards), and its ``5_2_droute``, ``5_3_eco`` and
+``5_4_close`` databases are byte for byte run 030's (19a333bafc2b,
+a1338fff7142, f41da536c294). Against its final database the base-layer
+check fails, as a base release must:
+
+.. code-block:: text
+
+   BASE_LAYERS FAIL base layers differ: Activ.drawing 1/0 (xor 1647, shapes 21975163 and 21975044),
+     GatPoly.drawing 5/0 (xor 6110, ...), Cont.drawing 6/0 (xor 5957, ...), Recog.diode 99/31 (xor 104,
+     shapes 1046 and 1034), ... and instances differ: 1705 of 241089 (first ANTENNA_428 location
+     (883.2, 725.76) -> (2367.84, 1421.28) um)
+
+A comparison of the two instance lists by name (a scratch session) puts
+the difference in the cells that the ECO and closing stages add, size and
+legalise. Of release 1.3's instances, 538 are not in release 1.4 (384 fill
+and decap, 54 ``sg13g2_dlygate4sd3_1``, 52 ``sg13g2_buf_8``, 9 diodes) and
+516 of release 1.4's are new (393 fill and decap, 55 ``sg13g2_buf_8``, 43
+delay cells, 3 diodes); 546 with the same name stand elsewhere (441 delay
+cells and 78 diodes, whose names the stages give in order, and 22
+buffers, four logic cells and a tie cell), and 113 have another
+master (103 fill and decap, 10 buffers and inverters). The cells placed
+before routing are otherwise where release 1.3 has them.
+
+``make trunk-widths-selftest`` with that database fails it for its
+single-cut trunk vias, beside the three bad copies of release 1.4's:
+
+.. code-block:: text
+
+   TRUNK_WIDTHS FAIL core_clk Via2_YX at (1113.12 7.14) has 1 cut on Via2, and a two-cut via fits there
+   TRUNK_WIDTHS FAIL reg_clk Via1_XY at (1342.56 24.36) has 1 cut on Via1, and a two-cut via fits there
+   TRUNK_WIDTHS FAIL core_clk Via2_XX at (1112.64 23.10) has 1 cut on Via2, and a two-cut via fits there
+   TRUNK_WIDTHS FAIL core_clk Metal4 wire (1113.12 7.14)-(1113.12 22.68) is 0.20 um wide, under twice the 0.20 um default, and is no pin taper
+   TRUNK_WIDTHS FAIL reg_clk port pin Metal2 (1334.78 0.00)-(1334.98 0.80) is covered by no Metal2 wire, only the enclosure of Via2_DC1B at (1334.88 0.84)
+
+The first two lines are two of release 1.3's eleven single-cut vias, the
+others the one-cut, narrow and open-root copies.
 
 7 What failed or went unchecked
 ===============================
@@ -301,5 +334,6 @@ rebuild ran beside this run at its pinned thread counts, and its
   clamped slack.
 - The line in the router that loses the trunk run was not found.
 - The recording run ran with an edit of the flow README not yet committed.
-- The base-layer check against release 1.3 had not run when this record
-  was written (section 6).
+- The base-layer check against release 1.3 fails, release 1.4 being a
+  base release (section 6); the instance comparison by name is a scratch
+  session, not a committed check.
