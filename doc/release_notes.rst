@@ -485,7 +485,9 @@ byte release 1.3's. The routing stages change, and with them the base:
 The diodes lie under Metal1, and the new trunk vias change the detailed
 route, from which the ECO and closing stages decide their hold cells,
 buffers, balance chains and diodes. Release 1.4 is therefore a base release
-(241,067 instances against release 1.3's 241,089).
+(241,067 instances against release 1.3's 241,089), and the base-layer check
+against release 1.3's final database, rebuilt by ``make release13``, fails
+on those cells (run 032).
 
 6.3 Results
 -----------
