@@ -335,7 +335,7 @@ CTS_THREADS        ?= 4
 SRAM_CLOCK_THREADS ?= 4
 REPAIR_THREADS     ?= 4
 GROUTE_THREADS     ?= 8
-DROUTE_THREADS     ?= 8
+DROUTE_THREADS     ?= 12
 ECO_THREADS        ?= 12
 CLOSE_THREADS      ?= 12
 FINAL_THREADS      ?= 4
@@ -357,6 +357,14 @@ FLOW_ENV     = env $(foreach var,$(sort $(FLOW_VARS) $(CHECK_VARS)),$(var)='$($(
 
 .PHONY: flow-force
 flow-force:
+
+# The pin order is read from the pin table of the interface specification.
+# It is written again only when its content changes, so that an edit
+# elsewhere in that document leaves the pins stage current.
+$(FLOW_BUILD)/pin_order.txt: flow-force
+	@mkdir -p $(@D)
+	@$(FLOW_PYTHON) flow/pin_order.py doc/interface.rst $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # flow_stamp NAME, input files, variables
 define flow_stamp
@@ -385,7 +393,7 @@ TIMING_TCL := flow/timing.tcl
 $(eval $(call flow_stamp,1_synth,flow/synth.tcl $(ABC_SCRIPT) $(RTL_FILES),$(KIT_VARS) $(SYNTH_VARS)))
 $(eval $(call flow_stamp,2_1_floorplan,$(FLOW_STAMPS)/1_synth.hash flow/floorplan.tcl $(COMMON_TCL) $(FUNC_SDC),$(FLOOR_VARS) FLOORPLAN_THREADS))
 $(eval $(call flow_stamp,2_2_macros,$(FLOW_STAMPS)/2_1_floorplan.hash flow/macros.tcl $(COMMON_TCL),$(MACRO_VARS) MACRO_THREADS))
-$(eval $(call flow_stamp,2_3_pins,$(FLOW_STAMPS)/2_2_macros.hash flow/pins.tcl flow/pin_order.py doc/interface.rst $(COMMON_TCL),$(PIN_VARS) PIN_THREADS))
+$(eval $(call flow_stamp,2_3_pins,$(FLOW_STAMPS)/2_2_macros.hash flow/pins.tcl $(FLOW_BUILD)/pin_order.txt $(COMMON_TCL),$(PIN_VARS) PIN_THREADS))
 $(eval $(call flow_stamp,2_4_scan,$(FLOW_STAMPS)/2_3_pins.hash flow/scan.tcl $(COMMON_TCL),SCAN_THREADS))
 $(eval $(call flow_stamp,2_5_pdn,$(FLOW_STAMPS)/2_4_scan.hash flow/pdn.tcl $(COMMON_TCL),$(PDN_VARS) PDN_THREADS))
 $(eval $(call flow_stamp,3_1_gplace,$(FLOW_STAMPS)/2_5_pdn.hash flow/gplace.tcl $(COMMON_TCL) $(FUNC_SDC),$(PLACE_VARS) GPLACE_THREADS))
@@ -421,7 +429,6 @@ $(FLOW_BUILD)/2_2_macros.odb: $(FLOW_STAMPS)/2_2_macros.hash $(FLOW_BUILD)/2_1_f
 	$(call flow_run,2_2_macros,$(call openroad_at,$(MACRO_THREADS)) flow/macros.tcl)
 
 $(FLOW_BUILD)/2_3_pins.odb: $(FLOW_STAMPS)/2_3_pins.hash $(FLOW_BUILD)/2_2_macros.odb
-	@$(FLOW_PYTHON) flow/pin_order.py doc/interface.rst $(FLOW_BUILD)/pin_order.txt
 	$(call flow_run,2_3_pins,$(call openroad_at,$(PIN_THREADS)) flow/pins.tcl)
 
 $(FLOW_BUILD)/2_4_scan.odb: $(FLOW_STAMPS)/2_4_scan.hash $(FLOW_BUILD)/2_3_pins.odb

@@ -335,8 +335,9 @@ USED_BINS = list(range(UPPER_FIRST, UPPER_FIRST + SIDEBAND_BINS)) + \
     list(range(LOWER_FIRST, LOWER_FIRST + SIDEBAND_BINS))
 
 
-def sideband_first(k):
-    return UPPER_FIRST if k < LOWER_FIRST else LOWER_FIRST
+def signed_index(k):
+    """Signed frequency index of bin k: k in the upper sideband, k - 2048 in the lower."""
+    return k if k < LOWER_FIRST else k - FFT_SIZE
 
 
 def complex_multiply(ai, aq, bi, bq):
@@ -379,7 +380,7 @@ class ChannelEstimator:
         # Slope removal
         corrected = [dict(), dict()]
         for k in USED_BINS:
-            zi, zq = rot((-step * (k - sideband_first(k))) & 0xFFFF)
+            zi, zq = rot((-step * signed_index(k)) & 0xFFFF)
             for b in range(2):
                 yi, yq = bins[b][k]
                 pi, pq = complex_multiply(yi, yq, zi, zq)

@@ -185,6 +185,11 @@ module channel_estimator
   logic signed [15:0] theta;
   logic signed [15:0] step;
   logic [15:0]        phase;
+  logic [15:0]        phase_lower;
+  logic [15:0]        upper_first_phase;
+  logic [15:0]        lower_first_phase;
+  logic [15:0]        rotate_phase;
+  logic [15:0]        rotate_phase_lower;
   logic               rotate_ready;
 
   logic vector_start;
@@ -194,6 +199,9 @@ module channel_estimator
   logic rotate_done;
   logic signed [15:0] rotate_i;
   logic signed [15:0] rotate_q;
+  logic               rotate_lower_done;
+  logic signed [15:0] rotate_lower_i;
+  logic signed [15:0] rotate_lower_q;
 
   logic slot_end;
   logic last_slot;
@@ -426,20 +434,28 @@ module channel_estimator
   assign rotate_start = ((state == ROTATE_FIRST) & (cycle == 7'd0))
                       | ((state == DEROTATE) & (cycle == 7'd0) & rotate_ready & (item != LAST_BIN_OFFSET));
 
+  // Bin k is derotated by rot(-step f), with f its signed frequency index:
+  // k in the upper sideband, k - 2048 in the lower one. The first rotation
+  // of each sideband takes its phase from step, every later one lowers the
+  // phase of its sideband by step.
+  assign upper_first_phase  = 16'd0 - 16'(step * 16'(UPPER_FIRST_BIN));
+  assign lower_first_phase  = 16'(step * (16'd2048 - 16'(LOWER_FIRST_BIN)));
+  assign rotate_phase       = (state == ROTATE_FIRST) ? upper_first_phase : phase;
+  assign rotate_phase_lower = (state == ROTATE_FIRST) ? lower_first_phase : phase_lower;
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       rotate_ready <= 1'b0;
       phase        <= '0;
+      phase_lower  <= '0;
       theta        <= '0;
     end else begin
       if (rotate_start) begin
         rotate_ready <= 1'b0;
-        phase        <= phase - step;
+        phase        <= rotate_phase - step;
+        phase_lower  <= rotate_phase_lower - step;
       end else if (rotate_done) begin
         rotate_ready <= 1'b1;
-      end
-      if ((state == IDLE) & estimator_start) begin
-        phase <= '0;
       end
       if ((state == VECTOR) & vector_done) begin
         theta <= vector_phase;
@@ -468,10 +484,24 @@ module channel_estimator
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .start   (rotate_start),
-    .phase   (phase),
+    .phase   (rotate_phase),
     .done    (rotate_done),
     .out_i   (rotate_i),
     .out_q   (rotate_q)
+  );
+
+  // The lower sideband's phasor, in step with the upper one
+  cordic_rotate #(
+    .GATED (0)
+  ) u_cordic_rotate_lower (
+    .clk     (gated_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (rotate_start),
+    .phase   (rotate_phase_lower),
+    .done    (rotate_lower_done),
+    .out_i   (rotate_lower_i),
+    .out_q   (rotate_lower_q)
   );
 
   // ===========================================================================
@@ -487,6 +517,7 @@ module channel_estimator
   logic [31:0] w0;
   logic [31:0] w1;
   logic [31:0] rotation;
+  logic [31:0] rotation_lower;
   logic [31:0] previous0;
   logic [31:0] previous1;
 
@@ -547,7 +578,8 @@ module channel_estimator
 
   always_ff @(posedge gated_clk) begin
     if ((state == DEROTATE) & (cycle == 7'd0)) begin
-      rotation <= {rotate_i, rotate_q};
+      rotation       <= {rotate_i, rotate_q};
+      rotation_lower <= {rotate_lower_i, rotate_lower_q};
     end
   end
 
@@ -575,7 +607,7 @@ module channel_estimator
   localparam logic [1:0] B_SCALE    = 2'd1;
   localparam logic [1:0] B_WEIGHT   = 2'd2;
 
-  // Register numbers: 0 x0, 1 x1, 2 w0, 3 w1, 4 rotation
+  // Register numbers: 0 x0, 1 x1, 2 w0, 3 w1, 4 rotation, 5 lower rotation
   logic               command_valid;
   logic               command_target;
   logic               command_first;
@@ -638,8 +670,8 @@ module channel_estimator
         command_b_source = B_SCALE;
       end
 
-      // Y z for upper 0, upper 1, lower 0, lower 1: products Y.i z.i, Y.i z.q,
-      // -Y.q z.q and Y.q z.i
+      // Y z for upper 0, upper 1, lower 0, lower 1, z the phasor of the
+      // bin's sideband: products Y.i z.i, Y.i z.q, -Y.q z.q and Y.q z.i
       DEROTATE: begin
         command_valid        = (cycle >= 7'(COMMAND_CYCLE)) & (command_number < 7'd16);
         command_target       = product_kind[0];
@@ -649,7 +681,7 @@ module channel_estimator
         command_a_register   = command_number[3:2];
         command_a_quadrature = product_kind[1];
         command_a_negate     = product_kind == 2'd2;
-        command_b_register   = 3'd4;
+        command_b_register   = command_number[3] ? 3'd5 : 3'd4;
         command_b_quadrature = product_kind[0] ^ product_kind[1];
         if (product_kind == 2'd2) begin
           command_readout = READOUT_ROTATED_I;
@@ -707,7 +739,7 @@ module channel_estimator
   logic       a_quadrature;
   logic       a_negate;
   logic [1:0] b_source;
-  logic [4:0] b_select;
+  logic [5:0] b_select;
   logic       b_quadrature;
   logic [1:0] select_index;
   logic [4:0] select_step;
@@ -718,7 +750,7 @@ module channel_estimator
     a_quadrature <= command_a_quadrature;
     a_negate     <= command_a_negate;
     b_source     <= command_b_source;
-    b_select     <= 5'b00001 << command_b_register;
+    b_select     <= 6'b000001 << command_b_register;
     b_quadrature <= command_b_quadrature;
     select_index <= interp_index;
     select_step  <= 5'(interp_number[6:2]) + 5'd1;
@@ -768,7 +800,8 @@ module channel_estimator
                 | ({32{b_select[1]}} & x1)
                 | ({32{b_select[2]}} & w0)
                 | ({32{b_select[3]}} & w1)
-                | ({32{b_select[4]}} & rotation);
+                | ({32{b_select[4]}} & rotation)
+                | ({32{b_select[5]}} & rotation_lower);
 
   assign b_part        = part(b_word, b_quadrature);
   assign interp_weight = INTERP_WEIGHT[16 * select_step +: 16];
