@@ -568,8 +568,9 @@ or combines:
 - P = sum over both branches, both sidebands and j = 0 to 9 of
   Y_b(r_(j+1)) * conj(Y_b(r_j))
 - theta = vec(P) as a signed 16-bit number, and step = rnd(theta * 3449, 16)
-- for every used bin k, with k0 = 356 or 1502 the first bin of its sideband:
-  z = rot((-step (k - k0)) modulo 65536), and
+- for every used bin k, with f its signed frequency index (f = k from 356 to
+  546 in the upper sideband, f = k - 2048 from -546 to -356 in the lower one):
+  z = rot((-step f) modulo 65536), and
   Y'_b(k) = (sat(rnd(Y_b(k) * z, 14), 16)), written back to the work bank
 
 Reference decision. For the 22 reference carriers:

@@ -254,8 +254,13 @@ from the phase reference of the symbol turns bin k by 2 pi s k / 2048, which is
 167 degrees between references 19 bins apart at s = 50. Interpolation between
 references cannot follow that turn. The slope is therefore removed before the
 decision, the smoothing, the interpolation and the combining (design review
-DR-12). The common rotation left at the first bin of each sideband is carried
-by both the estimates and the derotated bins, and MRC is unaffected by it.
+DR-12). Each bin is derotated by the slope times its signed frequency index
+(k in the upper sideband, k - 2048 in the lower one), which removes the whole
+turn of the mark, so no rotation that depends on the mark is left in the bins
+or in the estimates. A mark that moves between symbols, as timing tracking
+moves it when the sample clock drifts, therefore leaves the stored estimates
+valid for the next symbol. A step error of one unit turns the outermost bins
+(index 546) by 3 degrees.
 Window marks must lie within 53 samples of the phase reference of the symbol,
 because beyond that the turn between references exceeds half a turn and the
 slope is ambiguous.
