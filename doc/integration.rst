@@ -248,7 +248,7 @@ the soft output degrades.
 The branch delay D (register DELAY) moves the branch against the canceller's
 reference, which lags the branch by 16 samples at TAPS = 8 (Machakos-DIV
 specification section 2.4). Its reset value of 18 suits the workload signal of
-the reference model. A write to DELAY restarts the window framing.
+the reference model. A change of DELAY restarts the window framing.
 
 9 Layout
 ========

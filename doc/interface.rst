@@ -468,11 +468,13 @@ the fill bank of branch b at positions 0 to 2047. After position 2047 the banks
 swap and the work bank is transformed. Residuals after that are not stored
 until the next mark takes effect.
 
-A mark that takes effect while a window is being filled discards that window,
-counts in RESTARTS, and starts a new one. A mark received while an earlier mark
-is still waiting replaces it, also in the slot in which the earlier mark would
-have taken effect. A change of D clears a waiting mark and discards the window
-being filled.
+A mark that takes effect while a window is being filled, up to and including
+the slot of its 2,048th residual, discards that window, counts in RESTARTS, and
+starts a new window with the residual of that slot. A mark received while an
+earlier mark is still waiting replaces it, also in the slot in which the
+earlier mark would have taken effect. A change of D clears a waiting mark and
+discards the window being filled. A mark on the first pair that the change
+reaches (section 5.1) waits with the new D.
 
 6.6 FFT
 -------
