@@ -176,19 +176,23 @@ logic behind it is in reset: ``branch0_ready``, ``branch1_ready``,
 
 .. table:: 3.1 Effect of a reset of one domain
 
-   ==================  ===========================================  ===========================================
+   ==================  ===========================================  ==========================================================
    State               core_rst_n alone                             reg_rst_n alone
-   ==================  ===========================================  ===========================================
+   ==================  ===========================================  ==========================================================
    weights, windows    initialized (section 6.2)                    kept
    window framing      fill discarded, waits for a window mark      restarted only if DELAY changes
    symbol pipeline     stopped, banks and estimates invalid         kept
    host FIFO           emptied                                      kept
    counters, STATUS    cleared                                      kept
    twiddle SRAM        contents kept                                contents kept
-   registers           kept, and applied again on release           return to reset values, applied to the
-                                                                    core at once
+   registers           kept, and applied again on release           return to reset values. These reach the core as writes
+                                                                    accepted two core cycles before the reset takes effect
+                                                                    (section 5.1), so the slot of every pair accepted 1 or
+                                                                    more core cycles after it takes effect, or 2 or more for
+                                                                    DELAY. DELAY can therefore apply one slot later than the
+                                                                    others.
    AXI transfers       see section 5.4                              an unfinished transfer is abandoned
-   ==================  ===========================================  ===========================================
+   ==================  ===========================================  ==========================================================
 
 4 Links
 =======
@@ -283,14 +287,17 @@ and is cleared by any write to it, whatever its byte strobes. A write counts as
 accepted in the cycle in which the later of its address and data is taken. A read of any other address returns 0 with
 SLVERR, and a write to it has no effect and answers SLVERR. Unused bits read 0.
 
-The settings take effect in the core domain at the next slot, except that a
-change of D, by a write or by a register reset, also restarts the window
-framing (section 6.5). It counts in RESTARTS only when it discards a window
-being filled. The regenerated host reference lags the branches by 16 samples
-at TAPS = 8 (four for the beamformer's centre tap, eleven for the host filter
-and one for the slot), and the canceller's taps reach further back. The reset
-value of D, 18, gave the deepest host suppression on the workload signal of the
-reference model.
+A write of CONTROL, CMA_STEP, CMA_MODULUS or CANC_STEP reaches the slot of
+every pair accepted 3 or more core cycles after the write is accepted, and a
+write of DELAY every pair accepted 4 or more core cycles after it. EST_SMOOTH
+and SOFT_SCALE are taken when the estimator and the combiner start a symbol
+(section 6.9). A change of D, by a write or by a register reset, also restarts
+the window framing (section 6.5). It counts in RESTARTS only when it discards a
+window being filled. The regenerated host reference lags the branches by 16
+samples at TAPS = 8 (four for the beamformer's centre tap, eleven for the host
+filter and one for the slot), and the canceller's taps reach further back. The
+reset value of D, 18, gave the deepest host suppression on the workload signal
+of the reference model.
 
 A restart discards the pair accepted in its cycle and a pair whose slot is
 still running, although that pair's host sample may already have been pushed. Writing 1 to CONTROL.restart
