@@ -237,8 +237,9 @@ twiddle window (interface specification section 5.3) before the first window,
 while ``STATUS.fft_busy`` is 0. The table survives a reset of either domain. A
 twiddle access while the core domain is in reset answers SLVERR and has no
 effect. A twiddle write that is in progress when the core domain enters reset
-also answers SLVERR, and the word then holds either its old or its new value,
-so software writes that word again once the core domain is out of reset.
+also answers SLVERR. Such a write, and one cut by a register reset after its
+address and data were taken, leaves the word with either its old or its new
+value, so software writes that word again after either reset.
 
 The window mark (``branch0_first`` and ``branch1_first``, equal) must lie
 within 53 samples of the phase reference of each symbol. Beyond that the

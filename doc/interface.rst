@@ -184,14 +184,18 @@ logic behind it is in reset: ``branch0_ready``, ``branch1_ready``,
    symbol pipeline     stopped, banks and estimates invalid         kept
    host FIFO           emptied                                      kept
    counters, STATUS    cleared                                      kept
-   twiddle SRAM        contents kept                                contents kept
+   twiddle SRAM        contents kept                                contents kept. A TWIDDLE write cut by the reset after its
+                                                                    address and data were both taken leaves its word with
+                                                                    the old or the new value, and no other word changes. A
+                                                                    write with only its address or only its data taken has
+                                                                    no effect.
    registers           kept, and applied again on release           return to reset values. These reach the core as writes
                                                                     accepted two core cycles before the reset takes effect
                                                                     (section 5.1), so the slot of every pair accepted 1 or
                                                                     more core cycles after it takes effect, or 2 or more for
                                                                     DELAY. DELAY can therefore apply one slot later than the
                                                                     others.
-   AXI transfers       see section 5.4                              an unfinished transfer is abandoned
+   AXI transfers       see section 5.4                              an unfinished transfer is abandoned without a response
    ==================  ===========================================  ==========================================================
 
 4 Links
@@ -358,7 +362,8 @@ resource.
    Twiddle access while the core domain is in        Answers SLVERR with no effect (read data 0). A write that
    reset                                             is in progress when the core enters reset answers SLVERR,
                                                      and the word holds either its old or its new value. No
-                                                     other word changes.
+                                                     other word changes. A read in progress answers OKAY with
+                                                     the word or SLVERR with 0.
    Counter read while the core domain is in reset    Returns 0 with OKAY. A write to a counter is ignored
                                                      and answers OKAY.
    Weight SRAM                                       Owned by the adaptive engine alone, one access a cycle in
