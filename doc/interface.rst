@@ -217,7 +217,10 @@ STATUS.first_mismatch, and ``branch0_first`` is used.
 
 The engine accepts one pair per slot. With both inputs always valid, the
 interval between accepted pairs is the slot length plus two cycles, and never
-more than 160 cycles at any TAPS from 8 to 16.
+more than 160 cycles at any TAPS from 8 to 16. After a core reset or a restart
+the engine first writes its initial weights. With both valid signals held high,
+the first pair is then accepted at the 36th ``core_clk`` edge that samples
+``core_rst_n`` high, or 38 core cycles after a restart write is accepted.
 
 4.2 Host output
 ---------------
@@ -304,7 +307,10 @@ reset value of D, 18, gave the deepest host suppression on the workload signal
 of the reference model.
 
 A restart discards the pair accepted in its cycle and a pair whose slot is
-still running, although that pair's host sample may already have been pushed. Writing 1 to CONTROL.restart
+still running, although that pair's host sample may already have been pushed.
+If the residual of that pair completes a window, the window is transformed
+and gives a whole symbol when the restart write is accepted 77 or more core
+cycles after the pair, and is lost otherwise. Writing 1 to CONTROL.restart
 initializes the adaptive engine (section 6.2), the delay line fill count and the
 window framing, and clears the estimator's valid and lock flags at its next
 start. A restart does not clear counters, and a window that it discards is not
