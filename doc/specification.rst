@@ -204,8 +204,10 @@ measured latencies are bench figures on the RTL, from the bench
 ``+test=delay +d=511 +pair_interval=160`` run. That run offers its case first
 with both valid signals held high, so a pair is accepted once per pair
 interval of 95 cycles.
-After a restart it offers the case again at the nominal rate, with exactly one
-pair every 160 cycles, which is the slowest rate that the block serves.
+After a restart it offers the case again at the nominal rate of one pair
+every 160 cycles, at which the latency figures hold. Slower input and gaps
+between pairs are served as well, because the branch links follow the
+AXI-Stream rules, and the latency then grows with the spacing.
 
 .. table:: 2.4 Worst symbol latency at D = 511
 
