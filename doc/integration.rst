@@ -242,9 +242,10 @@ address and data were taken, leaves the word with either its old or its new
 value, so software writes that word again after either reset.
 
 The window mark (``branch0_first`` and ``branch1_first``, equal) must lie
-within 53 samples of the phase reference of each symbol. Beyond that the
-estimator cannot remove the phase slope that the window position causes, and
-the soft output degrades.
+within 53 samples of the phase reference of each symbol, from sample 3 to
+sample 109 of its 112-sample cyclic prefix. Beyond that the estimator cannot
+remove the phase slope that the window position causes, and the soft output
+degrades.
 
 The branch delay D (register DELAY) moves the branch against the canceller's
 reference, which lags the branch by 16 samples at TAPS = 8 (Machakos-DIV

@@ -580,7 +580,7 @@ combiner start a symbol.
 Slope. The phase reference of a symbol is the middle of its 112-sample cyclic
 prefix, sample 56 of the 2,160. The window mark may lie anywhere within 53
 samples of it, which turns the bins by a linear phase across frequency. A mark
-in the outer three samples at either end of the prefix is outside this
+before sample 3 or after sample 109 of the prefix is outside this
 specification, because the slope between references 19 bins apart is then
 ambiguous. The estimator removes that slope from the bins before it estimates
 or combines:

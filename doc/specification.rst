@@ -259,8 +259,9 @@ decision, the smoothing, the interpolation and the combining (design review
 DR-12). The common rotation left at the first bin of each sideband is carried
 by both the estimates and the derotated bins, and MRC is unaffected by it.
 Window marks must lie within 53 samples of the phase reference of the symbol,
-because beyond that the turn between references exceeds half a turn and the
-slope is ambiguous.
+from sample 3 to sample 109 of its 112-sample cyclic prefix, because beyond
+that the turn between references exceeds half a turn and the slope is
+ambiguous.
 
 2.7 Soft output
 ---------------
