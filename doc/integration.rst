@@ -237,18 +237,20 @@ twiddle window (interface specification section 5.3) before the first window,
 while ``STATUS.fft_busy`` is 0. The table survives a reset of either domain. A
 twiddle access while the core domain is in reset answers SLVERR and has no
 effect. A twiddle write that is in progress when the core domain enters reset
-also answers SLVERR, and the word then holds either its old or its new value,
-so software writes that word again once the core domain is out of reset.
+also answers SLVERR. Such a write, and one cut by a register reset after its
+address and data were taken, leaves the word with either its old or its new
+value, so software writes that word again after either reset.
 
 The window mark (``branch0_first`` and ``branch1_first``, equal) must lie
-within 53 samples of the phase reference of each symbol. Beyond that the
-estimator cannot remove the phase slope that the window position causes, and
-the soft output degrades.
+within 53 samples of the phase reference of each symbol, from sample 3 to
+sample 109 of its 112-sample cyclic prefix. Beyond that the estimator cannot
+remove the phase slope that the window position causes, and the soft output
+degrades.
 
 The branch delay D (register DELAY) moves the branch against the canceller's
 reference, which lags the branch by 16 samples at TAPS = 8 (Machakos-DIV
 specification section 2.4). Its reset value of 18 suits the workload signal of
-the reference model. A write to DELAY restarts the window framing.
+the reference model. A change of DELAY restarts the window framing.
 
 9 Layout
 ========

@@ -176,19 +176,27 @@ logic behind it is in reset: ``branch0_ready``, ``branch1_ready``,
 
 .. table:: 3.1 Effect of a reset of one domain
 
-   ==================  ===========================================  ===========================================
+   ==================  ===========================================  ==========================================================
    State               core_rst_n alone                             reg_rst_n alone
-   ==================  ===========================================  ===========================================
+   ==================  ===========================================  ==========================================================
    weights, windows    initialized (section 6.2)                    kept
    window framing      fill discarded, waits for a window mark      restarted only if DELAY changes
    symbol pipeline     stopped, banks and estimates invalid         kept
    host FIFO           emptied                                      kept
    counters, STATUS    cleared                                      kept
-   twiddle SRAM        contents kept                                contents kept
-   registers           kept, and applied again on release           return to reset values, applied to the
-                                                                    core at once
-   AXI transfers       see section 5.4                              an unfinished transfer is abandoned
-   ==================  ===========================================  ===========================================
+   twiddle SRAM        contents kept                                contents kept. A TWIDDLE write cut by the reset after its
+                                                                    address and data were both taken leaves its word with
+                                                                    the old or the new value, and no other word changes. A
+                                                                    write with only its address or only its data taken has
+                                                                    no effect.
+   registers           kept, and applied again on release           return to reset values. These reach the core as writes
+                                                                    accepted two core cycles before the reset takes effect
+                                                                    (section 5.1), so the slot of every pair accepted 1 or
+                                                                    more core cycles after it takes effect, or 2 or more for
+                                                                    DELAY. DELAY can therefore apply one slot later than the
+                                                                    others.
+   AXI transfers       see section 5.4                              an unfinished transfer is abandoned without a response
+   ==================  ===========================================  ==========================================================
 
 4 Links
 =======
@@ -209,7 +217,10 @@ STATUS.first_mismatch, and ``branch0_first`` is used.
 
 The engine accepts one pair per slot. With both inputs always valid, the
 interval between accepted pairs is the slot length plus two cycles, and never
-more than 160 cycles at any TAPS from 8 to 16.
+more than 160 cycles at any TAPS from 8 to 16. After a core reset or a restart
+the engine first writes its initial weights. With both valid signals held high,
+the first pair is then accepted at the 36th ``core_clk`` edge that samples
+``core_rst_n`` high, or 38 core cycles after a restart write is accepted.
 
 4.2 Host output
 ---------------
@@ -283,17 +294,23 @@ and is cleared by any write to it, whatever its byte strobes. A write counts as
 accepted in the cycle in which the later of its address and data is taken. A read of any other address returns 0 with
 SLVERR, and a write to it has no effect and answers SLVERR. Unused bits read 0.
 
-The settings take effect in the core domain at the next slot, except that a
-change of D, by a write or by a register reset, also restarts the window
-framing (section 6.5). It counts in RESTARTS only when it discards a window
-being filled. The regenerated host reference lags the branches by 16 samples
-at TAPS = 8 (four for the beamformer's centre tap, eleven for the host filter
-and one for the slot), and the canceller's taps reach further back. The reset
-value of D, 18, gave the deepest host suppression on the workload signal of the
-reference model.
+A write of CONTROL, CMA_STEP, CMA_MODULUS or CANC_STEP reaches the slot of
+every pair accepted 3 or more core cycles after the write is accepted, and a
+write of DELAY every pair accepted 4 or more core cycles after it. EST_SMOOTH
+and SOFT_SCALE are taken when the estimator and the combiner start a symbol
+(section 6.9). A change of D, by a write or by a register reset, also restarts
+the window framing (section 6.5). It counts in RESTARTS only when it discards a
+window being filled. The regenerated host reference lags the branches by 16
+samples at TAPS = 8 (four for the beamformer's centre tap, eleven for the host
+filter and one for the slot), and the canceller's taps reach further back. The
+reset value of D, 18, gave the deepest host suppression on the workload signal
+of the reference model.
 
 A restart discards the pair accepted in its cycle and a pair whose slot is
-still running, although that pair's host sample may already have been pushed. Writing 1 to CONTROL.restart
+still running, although that pair's host sample may already have been pushed.
+If the residual of that pair completes a window, the window is transformed
+and gives a whole symbol when the restart write is accepted 77 or more core
+cycles after the pair, and is lost otherwise. Writing 1 to CONTROL.restart
 initializes the adaptive engine (section 6.2), the delay line fill count and the
 window framing, and clears the estimator's valid and lock flags at its next
 start. A restart does not clear counters, and a window that it discards is not
@@ -351,7 +368,8 @@ resource.
    Twiddle access while the core domain is in        Answers SLVERR with no effect (read data 0). A write that
    reset                                             is in progress when the core enters reset answers SLVERR,
                                                      and the word holds either its old or its new value. No
-                                                     other word changes.
+                                                     other word changes. A read in progress answers OKAY with
+                                                     the word or SLVERR with 0.
    Counter read while the core domain is in reset    Returns 0 with OKAY. A write to a counter is ignored
                                                      and answers OKAY.
    Weight SRAM                                       Owned by the adaptive engine alone, one access a cycle in
@@ -468,11 +486,13 @@ the fill bank of branch b at positions 0 to 2047. After position 2047 the banks
 swap and the work bank is transformed. Residuals after that are not stored
 until the next mark takes effect.
 
-A mark that takes effect while a window is being filled discards that window,
-counts in RESTARTS, and starts a new one. A mark received while an earlier mark
-is still waiting replaces it, also in the slot in which the earlier mark would
-have taken effect. A change of D clears a waiting mark and discards the window
-being filled.
+A mark that takes effect while a window is being filled, up to and including
+the slot of its 2,048th residual, discards that window, counts in RESTARTS, and
+starts a new window with the residual of that slot. A mark received while an
+earlier mark is still waiting replaces it, also in the slot in which the
+earlier mark would have taken effect. A change of D clears a waiting mark and
+discards the window being filled. A mark on the first pair that the change
+reaches (section 5.1) waits with the new D.
 
 6.6 FFT
 -------
@@ -560,7 +580,7 @@ combiner start a symbol.
 Slope. The phase reference of a symbol is the middle of its 112-sample cyclic
 prefix, sample 56 of the 2,160. The window mark may lie anywhere within 53
 samples of it, which turns the bins by a linear phase across frequency. A mark
-in the outer three samples at either end of the prefix is outside this
+before sample 3 or after sample 109 of the prefix is outside this
 specification, because the slope between references 19 bins apart is then
 ambiguous. The estimator removes that slope from the bins before it estimates
 or combines:
