@@ -189,12 +189,11 @@ logic behind it is in reset: ``branch0_ready``, ``branch1_ready``,
                                                                     the old or the new value, and no other word changes. A
                                                                     write with only its address or only its data taken has
                                                                     no effect.
-   registers           kept, and applied again on release           return to reset values. These reach the core as writes
-                                                                    accepted two core cycles before the reset takes effect
-                                                                    (section 5.1), so the slot of every pair accepted 1 or
-                                                                    more core cycles after it takes effect, or 2 or more for
-                                                                    DELAY. DELAY can therefore apply one slot later than the
-                                                                    others.
+   registers           kept, and applied again on release           return to reset values, which act as writes accepted two
+                                                                    core cycles before the reset takes effect (section 5.1).
+                                                                    They reach the slot of every pair accepted 1 or more
+                                                                    core cycles after that, and DELAY at 2 or more, so DELAY
+                                                                    can apply one slot later than the others.
    AXI transfers       see section 5.4                              an unfinished transfer is abandoned without a response
    ==================  ===========================================  ==========================================================
 
