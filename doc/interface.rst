@@ -192,8 +192,9 @@ logic behind it is in reset: ``branch0_ready``, ``branch1_ready``,
    registers           kept, and applied again on release           return to reset values, which act as writes accepted two
                                                                     core cycles before the reset takes effect (section 5.1).
                                                                     They reach the slot of every pair accepted 1 or more
-                                                                    core cycles after that, and DELAY at 2 or more, so DELAY
-                                                                    can apply one slot later than the others.
+                                                                    core cycles after the reset takes effect, and DELAY at 2
+                                                                    or more, so DELAY can apply one slot later than the
+                                                                    others.
    AXI transfers       see section 5.4                              an unfinished transfer is abandoned without a response
    ==================  ===========================================  ==========================================================
 
