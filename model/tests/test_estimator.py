@@ -1,16 +1,18 @@
 # ===========================================================================
 # test_estimator.py
-# Soft values, slope removal and sync sign
+# Soft values, slope removal, moving marks and sync sign
 # ===========================================================================
 
 import numpy as np
 import pytest
 
 from helpers import TUNED, channel_response, evm, ideal_mrc, run_scene, soft_symbols, workload_scene
-from model.constants import LOWER_FIRST, REFERENCE_SPACING, UPPER_FIRST, carrier_index, data_bins
-from model.machakos_div_model import (REFERENCE_BINS, USED_BINS, ChannelEstimator, Registers,
-                                      combine)
-from model.stimulus import BLOCK_LENGTH, reference_sequence
+from model.constants import (LOWER_FIRST, REFERENCE_SPACING, SYMBOL_LENGTH, UPPER_FIRST,
+                             carrier_index, data_bins)
+from model.machakos_div_model import (REFERENCE_BINS, USED_BINS, ChannelEstimator, MachakosDiv,
+                                      Registers, combine)
+from model.stimulus import (BLOCK_LENGTH, PHASE_REFERENCE, Channel, fm_host, pairs_from,
+                            reference_sequence, sideband_signal, sideband_symbols)
 
 
 def test_soft_values_follow_ideal_mrc():
@@ -51,6 +53,56 @@ def test_slope_is_removed(offset):
 
     for w in range(2):
         assert evm(soft[w], ideal_mrc(scene, w + 1))[0] < 0.06
+
+
+# ---------------------------------------------------------------------------
+# Moving window mark
+# ---------------------------------------------------------------------------
+
+# Offset of the mark from the phase reference, one entry per symbol
+MARK_OFFSETS = {
+    "held_at_0_then_2": [0] * 4 + [2] * 5,
+    "held_at_9_then_10": [9] * 5 + [10] * 4,
+    "upper_edge": [48, 49, 51, 52, 51, 49, 48, 50, 52],
+    "lower_edge": [-48, -49, -51, -53, -52, -50, -49, -51, -52],
+}
+
+
+def moving_mark_rows(offsets, seed=5):
+    """Sidebands of 150 per carrier on a host of 6,000, branch 1 through a short echo."""
+    rng = np.random.default_rng(seed)
+    symbols = sideband_symbols(len(offsets) + 1, rng)
+    sidebands = sideband_signal(symbols, 150.0)
+    host = 6000.0 * fm_host(len(sidebands), rng)
+
+    branches = []
+    for channel in (Channel([(0, 1.0)]), Channel([(0, 0.6 + 0.5j), (2, 0.05 - 0.08j)])):
+        received = channel.apply(host + sidebands)
+        noise = rng.standard_normal(len(received)) + 1j * rng.standard_normal(len(received))
+        branches.append(np.round(received + 3.0 * noise))
+
+    marks = [j * SYMBOL_LENGTH + PHASE_REFERENCE + s for j, s in enumerate(offsets)]
+    return pairs_from(np.stack(branches), marks), symbols
+
+
+@pytest.mark.parametrize("offsets", MARK_OFFSETS.values(), ids=MARK_OFFSETS.keys())
+def test_moving_mark_keeps_signs_and_lock(offsets):
+    rows, symbols = moving_mark_rows(offsets)
+    model = MachakosDiv(keep_symbols=True).run(rows)
+    soft = soft_symbols(model)
+    assert len(soft) == len(offsets)
+
+    wrong = []
+    for w, values in enumerate(soft):
+        sent = symbols.data[w]
+        wrong.append(int(np.sum(np.sign(values.real) != np.sign(sent.real))
+                         + np.sum(np.sign(values.imag) != np.sign(sent.imag))))
+
+    # Symbol 7 completes the sync word
+    locked = [int(symbol["locked"]) for symbol in model.symbols]
+    expected_lock = [int(w >= 7) for w in range(len(offsets))]
+    assert wrong == [0] * len(offsets) and locked == expected_lock, \
+        "wrong soft signs per symbol %s, lock %s" % (wrong, locked)
 
 
 # ---------------------------------------------------------------------------
