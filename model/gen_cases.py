@@ -124,11 +124,14 @@ def reference_case():
     return Case("reference", framed(scene, marks, WORKLOAD_DELAY), TUNED)
 
 
-SLOPE_OFFSETS = [0, -50, 0, 50]
+# The mark jumps by 50 samples, then steps by -2, +1, +2 and -1 near the
+# upper end of its range. Eight windows complete the sync word, so the case
+# also ends locked.
+SLOPE_OFFSETS = [0, -50, 0, 50, 48, 49, 51, 50]
 
 
 def slope_case():
-    scene = hybrid_scene(5, np.random.default_rng(4000))
+    scene = hybrid_scene(len(SLOPE_OFFSETS) + 1, np.random.default_rng(4000))
     marks = [j * SYMBOL_LENGTH + offset for j, offset in enumerate(SLOPE_OFFSETS)]
     return Case("slope", framed(scene, marks, WORKLOAD_DELAY), TUNED)
 
