@@ -93,14 +93,18 @@ come from the cases in tests/cases/. Model tests run with ``make model-test``.
                     that falls just before a clock edge       synchronously from the second stage. The
                     could make them metastable or tear an     clock must run during reset. ``test_mode``
                     SRAM write.                               routes the pin directly.
-   DR-12  high      A window mark 50 samples from the phase   The estimator measures the slope from         Model test of slope removal across
-                    reference, well within the guard, turns   adjacent references and derotates all used    window offsets, ``+test=slope``
-                    the bins by 167 degrees between           bins by CORDIC phasors before the decision,   (offsets of -50, 0 and +50
-                    references 19 bins apart. Linear          smoothing, interpolation and combining. The   samples)
-                    interpolation between references then     common rotation that remains does not affect
-                    gives estimates of wrong phase and small  MRC. Window marks must lie within 53 samples
-                    magnitude in mid-partition.               of the phase reference, a stated limitation,
-                                                              because the slope is ambiguous beyond that.
+   DR-12  high      A window mark 50 samples from the phase   The estimator measures the slope from         Model tests of slope removal
+                    reference, well within the guard, turns   adjacent references and derotates every used  across window offsets and of a
+                    the bins by 167 degrees between           bin by rot(-step f), with f its signed        mark moving by 1 and 2 samples
+                    references 19 bins apart. Linear          frequency index (k in the upper sideband,     between symbols, ``+test=slope``
+                    interpolation between references then     k - 2048 in the lower one), before the        (offsets of -50, 0 and +50
+                    gives estimates of wrong phase and small  decision, smoothing, interpolation and        samples, then steps of -2, +1, +2
+                    magnitude in mid-partition. A mark that   combining. This removes the whole turn of     and -1 near +50)
+                    moves between symbols turns the bins      the mark, so the estimates stay valid when
+                    against the smoothed estimates unless     the mark moves. Window marks must lie within
+                    the slope removal leaves no rotation      53 samples of the phase reference, a stated
+                    that depends on the mark.                 limitation, because the slope is ambiguous
+                                                              beyond that.
    DR-13  medium    The rest of an overrun symbol was         The value on offer is held until accepted,    ``+test=backpressure`` (long
                     dropped. A receiver that had seen         and the symbol is then completed with zero    stretches of soft_ready and
                     ``soft_first`` got no ``soft_last``, and  values up to the 360th, which carries         host_ready low)
