@@ -299,10 +299,6 @@ trunk-widths-selftest:
 	    $(CHECKS)/trunk_bad/narrow.log
 	! $(OPENROAD) -python scripts/trunk_widths.py $(FLOW_BUILD)/3_4_place.odb > $(CHECKS)/trunk_bad/place.log
 	grep -q "^TRUNK_WIDTHS FAIL core_clk has no wire, so .* is not routed" $(CHECKS)/trunk_bad/place.log
-	@test -f $(RELEASE13_ODB) || { echo "trunk-widths-selftest: $(RELEASE13_ODB) missing, run make release13"; exit 1; }
-	! $(OPENROAD) -python scripts/trunk_widths.py $(RELEASE13_ODB) > $(CHECKS)/trunk_bad/release13.log
-	grep -q "^TRUNK_WIDTHS FAIL [a-z_]* Via[0-9]_[A-Za-z0-9_]* at .* has 1 cut on Via[0-9], and a two-cut via fits there" \
-	    $(CHECKS)/trunk_bad/release13.log
 
 # The weight SRAM clocked near the root, and the placed database
 clock-report-selftest:
@@ -336,16 +332,18 @@ scan-shift-selftest:
 
 # Release 1.3 (commit 7247481) rebuilt in a worktree of its own commit. Its
 # build folder starts from this build's stage files and stamps up to
-# 5_1_groute, which release 1.4 leaves as they were; the stamps then decide
-# which stages run again (from 5_2_droute, about 3 hours). The trunk self
-# test and base-layers-release13 read its final database.
+# 5_1_groute, and the stamps decide which stages run again. At commit
+# e151b2f those stages are release 1.3's and it runs from 5_2_droute (about
+# 3 hours). Since the estimator change they are not, and it runs from
+# synthesis. base-layers-release13 and trunk-widths-release13 read its
+# final database.
 RELEASE13_COMMIT := 7247481
 RELEASE13_BUILD  := $(BUILD)/release13
 RELEASE13_ODB    ?= $(RELEASE13_BUILD)/build/flow/final/$(DESIGN).odb
 RELEASE13_GDS    ?= $(RELEASE13_BUILD)/build/flow/final/$(DESIGN).gds
 RELEASE13_REUSED := 1_synth 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_gplace 3_2_stitch \
                     3_3_resize 3_4_place 4_1_cts 4_2_sram 4_3_repair 5_1_groute
-.PHONY: release13 base-layers-release13
+.PHONY: release13 base-layers-release13 trunk-widths-release13
 
 release13: $(FLOW_BUILD)/5_1_groute.odb
 	rm -rf $(RELEASE13_BUILD)
@@ -363,6 +361,14 @@ release13: $(FLOW_BUILD)/5_1_groute.odb
 
 base-layers-release13:
 	$(MAKE) base-layers BASE_BEFORE_GDS=$(RELEASE13_GDS) BASE_BEFORE_ODB=$(RELEASE13_ODB)
+
+# The trunk check must fail release 1.3 on its single-cut trunk vias
+trunk-widths-release13:
+	@test -f $(RELEASE13_ODB) || { echo "trunk-widths-release13: $(RELEASE13_ODB) missing, run make release13"; exit 1; }
+	mkdir -p $(CHECKS)/trunk_bad
+	! $(OPENROAD) -python scripts/trunk_widths.py $(RELEASE13_ODB) > $(CHECKS)/trunk_bad/release13.log
+	grep -q "^TRUNK_WIDTHS FAIL [a-z_]* Via[0-9]_[A-Za-z0-9_]* at .* has 1 cut on Via[0-9], and a two-cut via fits there" \
+	    $(CHECKS)/trunk_bad/release13.log
 
 # ----------------------------------------------------------------------------
 # Base layers of a metal-only ECO
