@@ -79,7 +79,12 @@ def widen(block, net):
                  f"would come within {spacing / 1000:.3f} um of {tuple(v / 1000 for v in other)}")
             continue
         own = [b for i, p in enumerate(paths) if i != index for lay, b in me.path_shapes(p) if lay == box_layer]
-        notch = [b for b in own if not me.touches(b, box) and me.gap(b, box) < layer.getSpacing()]
+        joined = [b for b in own if me.touches(b, box)]
+
+        # A piece inside a shape that joins the wider one merges with it and
+        # leaves no notch
+        notch = [b for b in own if not me.touches(b, box) and me.gap(b, box) < layer.getSpacing()
+                 and not any(inside(b, shape) for shape in joined)]
         if notch:
             note(f"{where}: left, the wider shape would notch the net's own {tuple(v / 1000 for v in notch[0])}")
             continue
@@ -94,6 +99,10 @@ def widen(block, net):
         if [(me.path_key(p), p["width"]) for p in check] != key:
             fail(f"net {net.getName()}: the written wire differs from the edited paths")
     return changed
+
+
+def inside(box, outer):
+    return outer[0] <= box[0] and outer[1] <= box[1] and box[2] <= outer[2] and box[3] <= outer[3]
 
 
 def main():
