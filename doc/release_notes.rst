@@ -506,3 +506,48 @@ release 1.3's +0.051 ns, at the scan input of
 and LVS pass. Both timing models changed and were committed to
 ``handoff/``, the abstract did not, and the hand-off check passes within
 -1.3 to +1.5 ps. Run 032's record gives the detail.
+
+7 After release 1.4
+===================
+
+7.1 Estimator change
+--------------------
+
+The channel estimator derotates every used bin by rot(-step f), with f the
+bin's signed frequency index (k in the upper sideband, k - 2048 in the
+lower one). Release 1.4 derotated by the offset from the first bin of the
+sideband, which left that bin's turn in every bin of the sideband. The
+smoothed estimates carried it from earlier symbols, so a window mark that
+moved between symbols turned the bins against them. A move of two samples
+inverted every soft sign and kept ``STATUS.sync_locked`` clear. A second
+``cordic_rotate`` gives the lower sideband's phasor in the same cycles as
+the upper one's, so the estimator's 7,310 cycles, the processing after a
+swap and the symbol latencies of specification tables 2.3 and 2.4 are
+unchanged. The soft values of every bench case changed, and the slope case
+moves its mark by one and two samples between symbols.
+
+The interface specification and the integration notes also state the
+window mark's range as samples 3 to 109 of the prefix, when a setting and
+a register reset reach the core's slots, the first pair after a core reset
+or a restart, a mark in the slot of a window's 2,048th residual or with a
+change of D, twiddle accesses cut by either reset, and the outcome of a
+restart just after a window's last pair. The pins stage hashes the pin
+order that it reads from the interface specification instead of the whole
+document, and detailed routing runs at 12 threads.
+
+7.2 Run 033
+-----------
+
+Run 033 built the changed RTL from an empty folder, so every stage
+database and view is new. Its recording run failed the sign-off on two
+flip-flop outputs over 300 fF (``u_adapt_engine.weight_new[14]`` and
+``u_adapt_engine.stage_valid[3]``), whose loads lie on both sides of the
+weight SRAM, where the ECO stage places no buffer. The routed utilization
+of 54.13% and the ``core_clk`` register skew of 0.535 ns miss their
+targets as well. The build is not released, and no release run was made.
+The three misses stand in ``signoff/pending`` with their causes, and
+release 1.4 remains the last release. Every other sign-off check passed (29 passed): slow setup +0.164 ns, fast
+hold +0.071 ns, peak power 61.74 mW, IR drop at 1.25 times peak 0.516% and
+0.496%, the worst EM ratio 0.606, no router marker, DRC and LVS clean, and
+the strict and kit antenna readings with no gate over the limit. Run 033's record gives
+the detail.
