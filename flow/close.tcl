@@ -16,19 +16,24 @@
 # was anchored at the latest register and moved a subtree only by 0.75 of a
 # cell or more.
 #
-# This stage changes the clock once, in its first round, and never again:
-#   round 1   core_clk subtrees that start below the skew window get whole
+# This stage changes the clock in its balance rounds only, and only by
+# adding cells:
+#   balance   core_clk subtrees that start below the skew window get whole
 #             cells in front of them, sized at the measured cell delay, where
 #             their latest register stays inside the window and the paths
 #             that they launch keep CLOSE_SETUP_FLOOR of setup; SRAM trims
 #             are set at the measured trim cell delay on the leads that the
-#             new chains give.
-#   round 2+  hold cells, net buffers (the SRAM outputs judged at
-#             CLOSE_CAP_MARGIN below their limit), shift-mode hold chains and
-#             antenna diodes, as the ECO stage makes them, and the timing
-#             repair; the clock stays as it is.
-# A round that finds nothing to change ends the stage; its extraction is the
-# stage's report.
+#             new chains give. The second round plans on the routed chains
+#             of the first (run 033 planned 0.46 ns in round 1 alone and
+#             routed 0.535 ns).
+#   closing   hold cells, net buffers (the SRAM outputs judged at
+#             CLOSE_CAP_MARGIN below their limit), repeaters on nets round a
+#             kept SRAM, shift-mode hold chains and antenna diodes, as the
+#             ECO stage makes them, and the timing repair; the first closing
+#             round also takes out hold cells that the moved clock made
+#             unneeded. The clock stays as it is.
+# A closing round that finds nothing to change ends the stage; its
+# extraction is the stage's report.
 
 source flow/common.tcl
 source flow/timing.tcl
@@ -391,6 +396,215 @@ proc plan_sram_output_buffers {} {
 }
 
 # ----------------------------------------------------------------------------
+# Nets round a kept SRAM
+# ----------------------------------------------------------------------------
+
+# A scan flop whose net has loads on both sides of a CROSSING_KEEP_MACROS
+# macro is left whole by the ECO stage (sdfrbpq_2 is barred). In run 033 two
+# such nets, weight_new[14] at 393.8 fF and stage_valid[3] at 344.7 fF
+# against the 300 fF limit of sdfrbpq_1, ran about 1.2 mm on Metal5 round
+# the east end of the weight SRAM, since Metal1 to Metal4 are blocked over it
+# and the delay SRAMs close its west end. Such a net gets a NET_BUFFER
+# beside the open end of the macro, clear of its halo, which drives the
+# loads across the macro from the driver, so that each part carries about
+# half the detour. The violators are those that plan_electrical_buffers has
+# just written.
+proc plan_crossing_repeaters {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set nets  {}
+    foreach check {slew capacitance} {
+        set report $::build/reports/5_3_max_$check.rpt
+        if {![file exists $report]} {
+            error "no violator report $report"
+        }
+        set stream [open $report]
+        foreach line [split [read $stream] \n] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+            if {[catch {sta::sta_to_db_pin [get_pins $name]} iterm] || $iterm eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[$net getSigType] ne "CLOCK"} {
+                lappend nets [$net getName]
+            }
+        }
+        close $stream
+    }
+    set plan {}
+    foreach name [lsort -unique $nets] {
+        set net    [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [pin_location $driver] dx dy
+        set kept {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [pin_location $iterm] x y
+            foreach macro [crosses_macro $dx $dy $x $y [list [[$driver getInst] getName] [[$iterm getInst] getName]]] {
+                if {$macro in $::env(CROSSING_KEEP_MACROS)} {
+                    lappend kept $macro
+                }
+            }
+        }
+        if {![llength $kept]} continue
+        set macro [lindex [lsort -unique $kept] 0]
+        set end   [macro_open_end $macro $dx $dy]
+        if {![llength $end]} {
+            puts [format "CLOSE: %-30s across %s, which has no open end, left alone" $name $macro]
+            continue
+        }
+        lassign $end cx cy
+        set box  [[$block findInst $macro] getBBox]
+        set wide [expr {[$box getDX] >= [$box getDY]}]
+        set side [expr {$wide ? $dy - ([$box yMin] + [$box yMax]) / 2 : $dx - ([$box xMin] + [$box xMax]) / 2}]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [pin_location $iterm] x y
+            set offset [expr {$wide ? $y - ([$box yMin] + [$box yMax]) / 2 : $x - ([$box xMin] + [$box xMax]) / 2}]
+            if {$offset * $side < 0} {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {![llength $loads]} continue
+        lappend plan [list $loads [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+        puts [format "CLOSE: %-30s %d loads across %s, buffer at its open end (%.1f, %.1f)" $name [llength $loads] \
+                  $macro [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+    }
+    return $plan
+}
+
+# The point (dbu) beside the end of a macro, on its middle line and 10 um
+# clear of its halo, that lies in the core and outside every other macro and
+# halo, the one nearer to (x, y) where both ends are open
+proc macro_open_end {name x y} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set halo  [expr {$::env(MACRO_HALO) * $dbu}]
+    set gap   [expr {$halo + 10 * $dbu}]
+    set core  [$block getCoreArea]
+    set box   [[$block findInst $name] getBBox]
+    set cx    [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy    [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box getDX] >= [$box getDY]} {
+        set ends [list [list [expr {[$box xMin] - $gap}] $cy] [list [expr {[$box xMax] + $gap}] $cy]]
+    } else {
+        set ends [list [list $cx [expr {[$box yMin] - $gap}]] [list $cx [expr {[$box yMax] + $gap}]]]
+    }
+    set best ""
+    foreach end $ends {
+        lassign $end ex ey
+        if {$ex < [$core xMin] || $ex > [$core xMax] || $ey < [$core yMin] || $ey > [$core yMax]} continue
+        set open 1
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] || [$inst getName] eq $name} continue
+            set other [$inst getBBox]
+            if {$ex > [$other xMin] - $halo && $ex < [$other xMax] + $halo &&
+                $ey > [$other yMin] - $halo && $ey < [$other yMax] + $halo} {
+                set open 0
+            }
+        }
+        if {!$open} continue
+        set distance [expr {abs($ex - $x) + abs($ey - $y)}]
+        if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $ex $ey $distance]
+        }
+    }
+    lrange $best 0 1
+}
+
+# ----------------------------------------------------------------------------
+# Hold cells that later stages made unneeded
+# ----------------------------------------------------------------------------
+
+# The repairs of the clock tree, routing and ECO stages put their hold cells
+# (hold<N>) in on the arrivals of their own stage, and the balance rounds
+# then move the clock under them. On run 033's last extraction 1,171 of its
+# 2,139 such cells had more than 0.35 ns of hold slack at their output, and
+# the cell area was 2,444 um2 over the 54% bound of the utilization target.
+# A cell whose output keeps CLOSE_RECOVER_FLOOR plus its own least delay
+# (ROUTED_HOLD_STAGE) of hold slack is tried without. Cells that drive a
+# port, or see no hold check, stay.
+proc plan_hold_recovery {} {
+    set floor [expr {$::env(CLOSE_RECOVER_FLOOR) + $::env(ROUTED_HOLD_STAGE)}]
+    set plan  {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(ROUTED_HOLD_CELL)} continue
+        set name [$inst getName]
+        if {![regexp {^hold[0-9]+$} $name]} continue
+        if {[llength [[[$inst findITerm X] getNet] getBTerms]]} continue
+        set slack [get_property [get_pins $name/X] slack_min]
+        if {$slack >= $floor && $slack < 1e3} {
+            lappend plan $name
+        }
+    }
+    return $plan
+}
+
+# The loads of each cell move to its input net, whose parasitics are
+# estimated again, and the cell comes out if every moved pin keeps
+# CLOSE_RECOVER_FLOOR of hold slack at both corners; otherwise the loads go
+# back. One cell at a time, so that cells in series are judged on each
+# other's result.
+proc recover_hold_cells {plan} {
+    if {![llength $plan]} return
+    set block   [ord::get_db_block]
+    set removed 0
+    set area    0.0
+    foreach name $plan {
+        set inst   [$block findInst $name]
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        set loads  {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        est::estimate_parasitic_net [get_nets [$input getName]]
+        set worst 1e30
+        foreach iterm $loads {
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set worst [expr {min($worst, [get_property [get_pins $pin] slack_min])}]
+        }
+        if {$worst >= $::env(CLOSE_RECOVER_FLOOR)} {
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            est::estimate_parasitic_net [get_nets [$input getName]]
+            incr removed
+            continue
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        est::estimate_parasitic_net [get_nets [$input getName]]
+        est::estimate_parasitic_net [get_nets [$output getName]]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "CLOSE: %d of %d hold cells taken out, %.1f um2" $removed [llength $plan] [expr {$area / $dbu / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Balance rounds
+# ----------------------------------------------------------------------------
+
+# Rounds 1 to CLOSE_BALANCE_ROUNDS balance the clock when CLOSE_BALANCE is
+# set; the rounds after them close
+proc balance_round {index} {
+    expr {$::env(CLOSE_BALANCE) && $index <= $::env(CLOSE_BALANCE_ROUNDS)}
+}
+
+proc first_closing_round {} {
+    expr {$::env(CLOSE_BALANCE) ? $::env(CLOSE_BALANCE_ROUNDS) + 1 : 1}
+}
+
+# ----------------------------------------------------------------------------
 # Round
 # ----------------------------------------------------------------------------
 
@@ -518,14 +732,15 @@ proc close_round {index route_args} {
     set holds   {}
     set shift   {}
     set diodes  {}
+    set recover {}
     set ::sram_clock_changed {}
     set ::driver_swaps {}
-    if {$index == 1 && $::env(CLOSE_BALANCE)} {
+    if {[balance_round $index]} {
         set balance [plan_close_balance]
         set trims   [plan_close_trims $balance]
         set wires   {}
     } else {
-        set wires  [concat [plan_electrical_buffers] [plan_sram_output_buffers]]
+        set wires  [concat [plan_electrical_buffers] [plan_crossing_repeaters] [plan_sram_output_buffers]]
         set shift  [plan_shift_chains $build/$tag.odb $build/$tag.spef]
         set holds  [plan_hold_cells]
         # The SRAM leads are read again on this round's extraction: in run
@@ -535,6 +750,9 @@ proc close_round {index route_args} {
         set trims  [plan_close_trims {}]
         set diodes [plan_antenna_diodes $build/reports/5_4_antenna_ratios.rpt]
         set diodes [concat $diodes [plan_macro_antenna_diodes $build/reports/5_4_antenna_ratios.rpt $diodes]]
+        if {$index == [first_closing_round]} {
+            set recover [plan_hold_recovery]
+        }
     }
     set swaps $::driver_swaps
     set misses [corner_misses]
@@ -547,13 +765,13 @@ proc close_round {index route_args} {
     # eaten by the route that followed it, and no later round repaired
     set setup_short 0
     set hold_short  0
-    if {$index > 1 || !$::env(CLOSE_BALANCE)} {
+    if {![balance_round $index]} {
         set worst [close_worst_setup]
         if {$worst < $::env(CLOSE_SETUP_TARGET)} {
             set setup_short 1
             puts [format "CLOSE: slow setup %.3f ns under %.3f ns" $worst $::env(CLOSE_SETUP_TARGET)]
         }
-        set worst [sta::worst_slack_scene [sta::find_scene fast] min]
+        set worst [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
         if {$worst < $::env(CLOSE_HOLD_TARGET)} {
             set hold_short 1
             puts [format "CLOSE: fast hold %.3f ns under %.3f ns" $worst $::env(CLOSE_HOLD_TARGET)]
@@ -562,15 +780,17 @@ proc close_round {index route_args} {
     puts "CLOSE: round $index, $misses corner checks with negative slack,\
           [llength $balance] balance chains, [llength $trims] SRAM trims, [llength $wires] net buffers,\
           [llength $swaps] driver swaps, [llength $shift] shift-mode hold chains, [llength $holds] hold cells,\
-          [llength $diodes] nets above $::env(ANTENNA_NEAR)% of the antenna limit"
+          [llength $diodes] nets above $::env(ANTENNA_NEAR)% of the antenna limit,\
+          [llength $recover] hold cells to try without"
     set edits [expr {[llength $balance] + [llength $trims] + [llength $wires] + [llength $swaps] +
-                     [llength $shift] + [llength $holds] + [llength $diodes] + $setup_short + $hold_short}]
+                     [llength $shift] + [llength $holds] + [llength $diodes] + [llength $recover] +
+                     $setup_short + $hold_short}]
     if {$index > $::env(CLOSE_ROUNDS)} {
         return 0
     }
     if {$edits == 0} {
-        # A first round with nothing to balance goes on to the closing rounds
-        return [expr {$index == 1 && $::env(CLOSE_BALANCE)}]
+        # A balance round with nothing to balance goes on to the next round
+        return [balance_round $index]
     }
 
     set before [dict create]
@@ -591,12 +811,13 @@ proc close_round {index route_args} {
     apply_chains $shift $::env(SHIFT_HOLD_CELL)
     apply_antenna_diodes $diodes
     estimate_parasitics -placement
-    if {$index > 1} {
-        # The clock stays as the first round left it; the repair acts on the
-        # extracted parasitics of every net that they cover
+    if {![balance_round $index]} {
+        # The clock stays as the balance rounds left it; the repair acts on
+        # the extracted parasitics of every net that they cover
         foreach corner {slow fast} {
             read_spef -corner $corner $build/${tag}_$corner.spef
         }
+        recover_hold_cells $recover
         repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)
         repair_timing -setup_margin [expr {max($::env(ROUTED_SETUP_MARGIN), $::env(CLOSE_SETUP_TARGET))}] \
             -hold_margin [expr {max($::env(ROUTED_HOLD_MARGIN), $::env(CLOSE_HOLD_TARGET))}] -repair_tns 100 -verbose

@@ -257,11 +257,14 @@ ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_T
                        ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTED_HOLD_CELL ROUTED_HOLD_STAGE HOLD_CELL_LIMIT \
                        HOLD_CELL_SETUP_ROOM ROUTE_RETRIES ANTENNA_NEAR
 
-# Closing rounds (close.tcl) on the ECO stage's database. Round 1 moves the
-# clock once; the later rounds only add hold cells, net buffers, shift-mode
-# chains and diodes.
-# CLOSE_ROUNDS: most rounds; CLOSE_BALANCE: 1 lets round 1 balance the
-#   core_clk subtrees and set the SRAM trims, 0 leaves the clock alone
+# Closing rounds (close.tcl) on the ECO stage's database. The balance rounds
+# move the clock; the later rounds add hold cells, net buffers, repeaters,
+# shift-mode chains and diodes, and the first of them takes out unneeded hold
+# cells.
+# CLOSE_ROUNDS: most rounds; CLOSE_BALANCE: 1 lets the first
+#   CLOSE_BALANCE_ROUNDS rounds balance the core_clk subtrees and set the
+#   SRAM trims, 0 leaves the clock alone (run 033 balanced in round 1 only,
+#   planned a spread of 0.46 ns and routed 0.535 ns)
 # CLOSE_SKEW_TARGET: width of the register window below the latest core_clk
 #   register (ns), under the 0.5 ns target of the skew budget (specification
 #   8.2) by what routing the chains may add
@@ -277,15 +280,20 @@ ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_T
 # CLOSE_HOLD_TARGET: fast hold slack (ns) under which a later round runs
 #   the repair with this margin; run 031 ended at +0.034 ns after a repair at
 #   0.05 ns, release 1.3 at +0.051 ns
-CLOSE_ROUNDS       ?= 4
+# CLOSE_RECOVER_FLOOR: hold slack (ns) at both corners that the pins behind
+#   a hold cell must keep without it, CLOSE_HOLD_TARGET and 0.08 ns for the
+#   route of the joined net
+CLOSE_ROUNDS       ?= 6
 CLOSE_BALANCE      ?= 1
+CLOSE_BALANCE_ROUNDS ?= 2
 CLOSE_SKEW_TARGET  ?= 0.46
 CLOSE_STAGE_SPREAD ?= 1.15
 CLOSE_SETUP_FLOOR  ?= 0.09
 CLOSE_CAP_MARGIN   ?= 8
 CLOSE_SETUP_TARGET ?= 0.17
 CLOSE_HOLD_TARGET  ?= 0.07
-CLOSE_VARS         := CLOSE_ROUNDS CLOSE_BALANCE CLOSE_SKEW_TARGET CLOSE_STAGE_SPREAD CLOSE_SETUP_FLOOR CLOSE_CAP_MARGIN \
+CLOSE_RECOVER_FLOOR ?= 0.15
+CLOSE_VARS         := CLOSE_ROUNDS CLOSE_BALANCE CLOSE_BALANCE_ROUNDS CLOSE_RECOVER_FLOOR CLOSE_SKEW_TARGET CLOSE_STAGE_SPREAD CLOSE_SETUP_FLOOR CLOSE_CAP_MARGIN \
                       CLOSE_SETUP_TARGET CLOSE_HOLD_TARGET
 
 # Metal-only ECO (metal_eco.py) on the closed database: routing edits from
