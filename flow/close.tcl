@@ -140,11 +140,11 @@ proc launch_setup {pins} {
     return $worst
 }
 
-# Chains in front of the highest subtrees below a net that start before low.
-# Each takes the whole cells that bring its earliest register to low, if its
-# latest stays under high and the paths that it launches keep
+# Chains in front of the highest subtrees below a net that start before lift
+# (at most low). Each takes the whole cells that bring its earliest register
+# to low, if its latest stays under high and the paths that it launches keep
 # CLOSE_SETUP_FLOOR; otherwise its own subtrees are tried.
-proc close_tree_delays {net low high stage} {
+proc close_tree_delays {net low high stage lift} {
     set plan {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -162,7 +162,7 @@ proc close_tree_delays {net low high stage} {
         } else {
             continue
         }
-        if {$child_low >= $low} continue
+        if {$child_low >= $lift} continue
         set cells [expr {int(ceil(($low - $child_low) / $stage))}]
         set fits  [expr {$child_high + $cells * $stage * $::env(CLOSE_STAGE_SPREAD) <= $high}]
         if {$fits} {
@@ -177,7 +177,7 @@ proc close_tree_delays {net low high stage} {
                       [$inst getName] [llength $pins] $child_low $child_high $setup $cells]
         }
         if {[dict exists $::close_range $inst]} {
-            lappend plan {*}[close_tree_delays [[$inst getFirstOutput] getNet] $low $high $stage]
+            lappend plan {*}[close_tree_delays [[$inst getFirstOutput] getNet] $low $high $stage $lift]
         } else {
             puts [format "CLOSE: %-60s %.3f ns stays below the window" $pin $child_low]
         }
@@ -202,8 +202,12 @@ proc chain_stage {pattern floor} {
 }
 
 # The plan of core_clk chains: the window ends at the latest register and is
-# CLOSE_SKEW_TARGET wide
-proc plan_close_balance {} {
+# CLOSE_SKEW_TARGET wide. After the first round only subtrees that start more
+# than CLOSE_SKEW_LIFT below the latest register are lifted into it: in run
+# 034's second round a first chain cell in front of a leaf buffer 0.006 ns
+# below the window took its registers 0.059 ns earlier, since the leaf's
+# input no longer hung on its parent's wire.
+proc plan_close_balance {index} {
     set root [[[ord::get_db_block] findBTerm core_clk] getNet]
     set ::close_range [dict create]
     set ::close_pins  [dict create]
@@ -215,7 +219,8 @@ proc plan_close_balance {} {
     set stage [chain_stage tree_delay_* $::env(TREE_BALANCE_STAGE)]
     puts [format "CLOSE: %d register pins %.3f to %.3f ns (%.3f ns), window %.3f to %.3f ns, cell %.3f ns" \
               [llength $times] [lindex $times 0] $high [expr {$high - [lindex $times 0]}] $low $high $stage]
-    set plan [close_tree_delays $root $low $high $stage]
+    set lift  [expr {$index == 1 ? $low : $high - $::env(CLOSE_SKEW_LIFT)}]
+    set plan  [close_tree_delays $root $low $high $stage $lift]
     set ::close_shift [dict create]
     foreach entry $plan {
         lassign $entry inst cells pins
@@ -736,7 +741,7 @@ proc close_round {index route_args} {
     set ::sram_clock_changed {}
     set ::driver_swaps {}
     if {[balance_round $index]} {
-        set balance [plan_close_balance]
+        set balance [plan_close_balance $index]
         set trims   [plan_close_trims $balance]
         set wires   {}
     } else {

@@ -268,6 +268,8 @@ ROUTED_ECO_VARS     := ROUTED_ECO_ROUNDS PORT_SKEW_TARGET PORT_TAP_RADIUS PORT_T
 # CLOSE_SKEW_TARGET: width of the register window below the latest core_clk
 #   register (ns), under the 0.5 ns target of the skew budget (specification
 #   8.2) by what routing the chains may add
+# CLOSE_SKEW_LIFT: after the first balance round, only subtrees starting
+#   more than this (ns) below the latest register are lifted into the window
 # CLOSE_STAGE_SPREAD: factor on the measured chain cell delay when checking
 #   that a delayed subtree stays in the window and keeps its setup
 # CLOSE_SETUP_FLOOR: slow setup slack (ns) that the paths launched by a
@@ -287,13 +289,14 @@ CLOSE_ROUNDS       ?= 6
 CLOSE_BALANCE      ?= 1
 CLOSE_BALANCE_ROUNDS ?= 2
 CLOSE_SKEW_TARGET  ?= 0.46
+CLOSE_SKEW_LIFT    ?= 0.48
 CLOSE_STAGE_SPREAD ?= 1.15
 CLOSE_SETUP_FLOOR  ?= 0.09
 CLOSE_CAP_MARGIN   ?= 8
 CLOSE_SETUP_TARGET ?= 0.17
 CLOSE_HOLD_TARGET  ?= 0.07
 CLOSE_RECOVER_FLOOR ?= 0.15
-CLOSE_VARS         := CLOSE_ROUNDS CLOSE_BALANCE CLOSE_BALANCE_ROUNDS CLOSE_RECOVER_FLOOR CLOSE_SKEW_TARGET CLOSE_STAGE_SPREAD CLOSE_SETUP_FLOOR CLOSE_CAP_MARGIN \
+CLOSE_VARS         := CLOSE_ROUNDS CLOSE_BALANCE CLOSE_BALANCE_ROUNDS CLOSE_RECOVER_FLOOR CLOSE_SKEW_TARGET CLOSE_SKEW_LIFT CLOSE_STAGE_SPREAD CLOSE_SETUP_FLOOR CLOSE_CAP_MARGIN \
                       CLOSE_SETUP_TARGET CLOSE_HOLD_TARGET
 
 # Metal-only ECO (metal_eco.py) on the closed database: routing edits from
