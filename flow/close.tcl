@@ -549,9 +549,11 @@ proc plan_hold_recovery {} {
 # estimated again, and the cell comes out if every moved pin keeps
 # CLOSE_RECOVER_FLOOR of hold slack at both corners; otherwise the loads go
 # back. One cell at a time, so that cells in series are judged on each
-# other's result.
+# other's result. Returns the number taken out.
 proc recover_hold_cells {plan} {
-    if {![llength $plan]} return
+    if {![llength $plan]} {
+        return 0
+    }
     set block   [ord::get_db_block]
     set removed 0
     set area    0.0
@@ -593,6 +595,7 @@ proc recover_hold_cells {plan} {
     }
     set dbu [$block getDbUnitsPerMicron]
     puts [format "CLOSE: %d of %d hold cells taken out, %.1f um2" $removed [llength $plan] [expr {$area / $dbu / $dbu}]]
+    return $removed
 }
 
 # ----------------------------------------------------------------------------
@@ -822,7 +825,15 @@ proc close_round {index route_args} {
         foreach corner {slow fast} {
             read_spef -corner $corner $build/${tag}_$corner.spef
         }
-        recover_hold_cells $recover
+        # The repair refuses a database edited outside its own guard
+        # (EST-0104, run 034's first try), so the parasitics are estimated
+        # and read again after the hold cells come out
+        if {[recover_hold_cells $recover]} {
+            estimate_parasitics -placement
+            foreach corner {slow fast} {
+                read_spef -corner $corner $build/${tag}_$corner.spef
+            }
+        }
         repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)
         repair_timing -setup_margin [expr {max($::env(ROUTED_SETUP_MARGIN), $::env(CLOSE_SETUP_TARGET))}] \
             -hold_margin [expr {max($::env(ROUTED_HOLD_MARGIN), $::env(CLOSE_HOLD_TARGET))}] -repair_tns 100 -verbose
