@@ -29,9 +29,9 @@
 #   closing   hold cells, net buffers (the SRAM outputs judged at
 #             CLOSE_CAP_MARGIN below their limit), repeaters on nets round a
 #             kept SRAM, shift-mode hold chains and antenna diodes, as the
-#             ECO stage makes them, and the timing repair; the first closing
-#             round also takes out hold cells that the moved clock made
-#             unneeded. The clock stays as it is.
+#             ECO stage makes them, and the timing repair. The clock stays
+#             as it is.
+# The first round also takes out the hold cells that it finds unneeded.
 # A closing round that finds nothing to change ends the stage; its
 # extraction is the stage's report.
 
@@ -522,13 +522,16 @@ proc macro_open_end {name x y} {
 # ----------------------------------------------------------------------------
 
 # The repairs of the clock tree, routing and ECO stages put their hold cells
-# (hold<N>) in on the arrivals of their own stage, and the balance rounds
-# then move the clock under them. On run 033's last extraction 1,171 of its
-# 2,139 such cells had more than 0.35 ns of hold slack at their output, and
-# the cell area was 2,444 um2 over the 54% bound of the utilization target.
-# A cell whose output keeps CLOSE_RECOVER_FLOOR plus its own least delay
-# (ROUTED_HOLD_STAGE) of hold slack is tried without. Cells that drive a
-# port, or see no hold check, stay.
+# (hold<N>) in on the arrivals of their own stage. On run 033's last
+# extraction 1,171 of its 2,139 such cells had more than 0.35 ns of hold
+# slack at their output, and the cell area lay about 2,400 um2 over the 54%
+# bound of the utilization target. A cell whose output keeps
+# CLOSE_RECOVER_FLOOR plus its own least delay (ROUTED_HOLD_STAGE) of hold
+# slack is tried without. Cells that drive a port, or see no hold check,
+# stay. The first round does this after its balance chains are in, and only
+# before the session's first detailed route: the router keeps its design
+# through a session, and it crashed in pin access once cells had been taken
+# out between its routes (signal 11 in FlexPA, run 034's second try).
 proc plan_hold_recovery {} {
     set floor [expr {$::env(CLOSE_RECOVER_FLOOR) + $::env(ROUTED_HOLD_STAGE)}]
     set plan  {}
@@ -608,9 +611,6 @@ proc balance_round {index} {
     expr {$::env(CLOSE_BALANCE) && $index <= $::env(CLOSE_BALANCE_ROUNDS)}
 }
 
-proc first_closing_round {} {
-    expr {$::env(CLOSE_BALANCE) ? $::env(CLOSE_BALANCE_ROUNDS) + 1 : 1}
-}
 
 # ----------------------------------------------------------------------------
 # Round
@@ -685,6 +685,7 @@ proc close_extract {tag route_args} {
         take_up_trunks
         global_route -end_incremental
         route_changed $route_args $::drc_report
+        set ::session_routed 1
     }
     # Each corner reads the SPEF with its capacitance unit scaled, as
     # read_extracted (timing.tcl) does
@@ -758,9 +759,9 @@ proc close_round {index route_args} {
         set trims  [plan_close_trims {}]
         set diodes [plan_antenna_diodes $build/reports/5_4_antenna_ratios.rpt]
         set diodes [concat $diodes [plan_macro_antenna_diodes $build/reports/5_4_antenna_ratios.rpt $diodes]]
-        if {$index == [first_closing_round]} {
-            set recover [plan_hold_recovery]
-        }
+    }
+    if {$index == 1 && !$::session_routed} {
+        set recover [plan_hold_recovery]
     }
     set swaps $::driver_swaps
     set misses [corner_misses]
@@ -819,20 +820,22 @@ proc close_round {index route_args} {
     apply_chains $shift $::env(SHIFT_HOLD_CELL)
     apply_antenna_diodes $diodes
     estimate_parasitics -placement
+    if {[llength $recover]} {
+        # Hold is judged on the extraction with the round's chains
+        # estimated, and the parasitics are estimated again afterwards, since
+        # the repair refuses a database edited outside its own guard
+        # (EST-0104, run 034's first try)
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build/${tag}_$corner.spef
+        }
+        recover_hold_cells $recover
+        estimate_parasitics -placement
+    }
     if {![balance_round $index]} {
         # The clock stays as the balance rounds left it; the repair acts on
         # the extracted parasitics of every net that they cover
         foreach corner {slow fast} {
             read_spef -corner $corner $build/${tag}_$corner.spef
-        }
-        # The repair refuses a database edited outside its own guard
-        # (EST-0104, run 034's first try), so the parasitics are estimated
-        # and read again after the hold cells come out
-        if {[recover_hold_cells $recover]} {
-            estimate_parasitics -placement
-            foreach corner {slow fast} {
-                read_spef -corner $corner $build/${tag}_$corner.spef
-            }
         }
         repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)
         repair_timing -setup_margin [expr {max($::env(ROUTED_SETUP_MARGIN), $::env(CLOSE_SETUP_TARGET))}] \
@@ -956,6 +959,7 @@ unset_case_analysis [get_ports scan_en]
 set drc_report $build/reports/5_4_route_drc.rpt
 set route_args [list -output_drc $drc_report -drc_report_iter_step 5 \
                     -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1]
+set session_routed 0
 for {set index 1} {[close_round $index $route_args]} {incr index} {}
 
 check_antennas -report_file $build/reports/5_4_antennas.rpt
