@@ -92,7 +92,7 @@ sees the model's pin as one lumped capacitance instead of the extracted net.
 The release 1.0 models took their inputs at an ideal edge, so the first
 cells behind each pin, the clock roots among them, were too fast, and they
 counted the 10 fF of each output twice. They must not be used. The
-models in ``handoff/``, written from run 033's final database, lie within
+models in ``handoff/``, written from run 034's final database, lie within
 -1.6 to +1.6 ps of the flat port slacks at the slow corner and -1.5 to
 +1.7 ps at the fast corner, as the hand-off check reads them. The paths
 from ``core_rst_n`` and ``reg_rst_n`` are bounded by a maximum delay that
@@ -309,10 +309,11 @@ an earlier release. The trunks' vias at the block's clock ports are
 two-cut, and the ``core_clk`` Metal2 pin is met by a 0.40 um wire as
 before.
 
-The estimator change after release 1.4 is an RTL change, so run 033 is
-built from synthesis and shares no instance placement with release 1.4.
-Its abstract equals release 1.4's, and its timing models in ``handoff/``
-are new. It is not released (release notes, section 7).
+Release 1.5 changes the RTL of the channel estimator, so it is built from
+synthesis and shares no instance placement with release 1.4. Its abstract
+equals release 1.4's, and its GDS, SPEF, netlist and timing models are new.
+An integrator who takes release 1.5 takes all of its views from commit
+ce2efaf (release notes, section 7).
 
 An edit is a line of ``flow/metal_edits.txt``. The stage has two kinds,
 listed in table 11.1.

@@ -30,6 +30,9 @@ commit's design and flow. Table 1.1 lists the releases.
    1.4      d70585c  run 032, stages 5_3 on from   run 032, SIGNOFF PASS      base release: trunks whole with two-cut vias
                      run 031's 5_2 database                                   from the routing stages, diodes at near-limit
                                                                               gates, no metal-only edit
+   1.5      ce2efaf  run 033 from an empty         run 034, SIGNOFF PASS      estimator derotation by the signed frequency
+                     folder to the ECO stage,                                 index, repeaters round the weight SRAM, hold
+                     closing stage of run 034                                 cells taken out after the clock balance
    =======  =======  ============================  =========================  ===============================================
 
 Table 1.2 compares the releases. Each figure comes from the release's
@@ -64,7 +67,7 @@ release 1.1).
 
 Releases 1.2 and 1.3 give every figure of release 1.1 in the table (runs
 029 and 030), and the strict antenna reading passes on both (section 4.3).
-Release 1.4's figures are in section 6.3.
+Release 1.4's figures are in section 6.3 and release 1.5's in section 7.4.
 The power figures rest on the typical corner of the cells and SRAMs and are
 estimates.
 
@@ -507,10 +510,20 @@ and LVS pass. Both timing models changed and were committed to
 ``handoff/``, the abstract did not, and the hand-off check passes within
 -1.3 to +1.5 ps. Run 032's record gives the detail.
 
-7 After release 1.4
-===================
+7 Release 1.5
+=============
 
-7.1 Estimator change
+7.1 Release commit
+------------------
+
+Release 1.5 is commit ce2efaf, where the release run (``make signoff
+SIGNOFF_ARGS="--release -j 14"``) gave SIGNOFF PASS on the build of run
+034. The recording run had run at e5ce569 on the same build, with the
+locked limits compared, and ce2efaf holds its ``runs/signoff.csv``. Run
+033 had built the first candidate from an empty folder, and its recording
+run failed (section 7.3).
+
+7.2 Estimator change
 --------------------
 
 The channel estimator derotates every used bin by rot(-step f), with f the
@@ -535,8 +548,8 @@ restart just after a window's last pair. The pins stage hashes the pin
 order that it reads from the interface specification instead of the whole
 document, and detailed routing runs at 12 threads.
 
-7.2 Run 033
------------
+7.3 Runs 033 and 034
+--------------------
 
 Run 033 built the changed RTL from an empty folder, so every stage
 database and view is new. Its recording run failed the sign-off on two
@@ -544,10 +557,31 @@ flip-flop outputs over 300 fF (``u_adapt_engine.weight_new[14]`` and
 ``u_adapt_engine.stage_valid[3]``), whose loads lie on both sides of the
 weight SRAM, where the ECO stage places no buffer. The routed utilization
 of 54.13% and the ``core_clk`` register skew of 0.535 ns miss their
-targets as well. The build is not released, and no release run was made.
-The three misses stand in ``signoff/pending`` with their causes, and
-release 1.4 remains the last release. Every other sign-off check passed (29 passed): slow setup +0.164 ns, fast
-hold +0.071 ns, peak power 61.74 mW, IR drop at 1.25 times peak 0.516% and
-0.496%, the worst EM ratio 0.606, no router marker, DRC and LVS clean, and
-the strict and kit antenna readings with no gate over the limit. Run 033's record gives
-the detail.
+targets as well. The build was not released, and no release run was made.
+The three misses stood in ``signoff/pending`` with their causes, and
+release 1.4 remained the last release.
+
+Run 034 ran the closing stage again on run 033's database of the ECO
+stage. A scan flop whose net crosses the weight SRAM gets a buffer 10 um
+beyond the halo of the macro's open end, which drives the loads across the
+macro. A second balance round plans on the routed chains of the first and
+lifts only subtrees more than 0.48 ns below the latest register. The first
+round takes out the hold cells of the repairs that keep 0.15 ns of hold
+slack at both corners without them, 593 of 842 tried, and the stage's
+hold test reads its slack in ns, where it had compared seconds. Two tries
+stopped on faults of the new code and are described in run 034's record.
+
+7.4 Results
+-----------
+
+No output exceeds its capacitance limit. The ``core_clk`` registers span
+0.464 ns at the slow corner and the SRAM clock leads 0.380 to 0.465 ns.
+Slow setup is +0.130 ns, fast hold +0.070 ns, peak power 61.67 mW,
+utilization 53.93% (cell area 1,007,928 um2, 1,553 hold and delay cells
+against 2,145 in run 033), IR drop at 1.25 times peak 0.515% and 0.495%,
+and the worst EM ratio 0.603. Both trunks are twice default width from the
+port pin, with 13 two-cut vias and the two single-cut pin exceptions. The
+router reports no marker, DRC and LVS pass, and the kit's antenna reading
+finds no gate over the limit, nor does its strict reading. Both timing models changed and were
+committed to ``handoff/``, the abstract did not, and the hand-off check
+passes within -1.6 to +1.7 ps. Run 034's record gives the detail.

@@ -32,3 +32,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_
 031,2026-12-23,"455e9bd to 25e1a0b (stages), a35eb7f (record run)","make of each stage from an empty build folder on a new machine, then make signoff --record with the locked limits beside the checkout; no release run",0.129,0.000,0.034,,0,988665,53.53,"not released: stage databases to 5_1_groute byte for byte run 030's; trunk rule with two-cut vias and trunks taken up before each session's first route; trunk check passes on 5_2, 5_4 and final (10 two-cut vias, 2 single-cut on sg13g2_buf_2 inputs) and fails on 5_3 (6 markers, 1.68 um default-width piece); SRAM-pin diodes from the pins' ANTENNAMAXAREACAR; record run SIGNOFF PASS (30 passed, lock compared) in about 51 min; CLOCK_REPORT fails (SRAM lead 0.507 ns); strict antenna 209.2 at two SRAM gates; base changed (241049 instances); see 031_release14.rst"
 032,2026-12-24,"d12f533 (5_3 and 5_4 on run 031's 5_2), efbefc5 (5_4_taper), e36f48f (record run), d70585c (release run)","make final on run 031's build, then make signoff --record, then --release at the commit holding the record, locked limits beside the checkout",0.178,0.000,0.043,,0,989229,53.55,"release 1.4, a base release: stage databases to 5_2_droute byte for byte run 031's; trunk pin rule in every ECO and closing round; diode plans judge each gate, not its net (A_DIN[3] now 12.4); SRAM leads read again each closing round (0.394 to 0.476 ns); setup repaired to 0.17 ns; 5_3 and 5_4 fail the trunk check on a router taper of 1.26 um, which stage 5_4_taper widens; trunk check passes on 5_2, 5_4_taper and final (11 two-cut vias, 2 single-cut pin exceptions); strict and kit antenna readings pass; record run SIGNOFF PASS (30 passed, lock compared); hold +0.043 ns below release 1.3's; see 032_release14.rst"
 033,2026-12-24,"fc755c9 (make final from an empty folder), f58beef (taper, final and hand-off again), 7bf9271 (record run)","make final from an empty build folder on a new machine, then signoff run --record with the locked limits beside the checkout; no release run",0.164,0.000,0.071,0,0,1017407,54.13,"estimator derotates by the signed frequency index with a second rotator, estimator cycles and latencies unchanged; detailed routing at 12 threads (3,968 s); taper stage mended for an L corner, trunk check passes on 5_3, 5_4, 5_4_taper and final (13 two-cut vias, 2 pin exceptions) and fails on 5_2; record run SIGNOFF FAIL on electrical (u_adapt_engine.weight_new[14] 393.8 fF and stage_valid[3] 344.7 fF across the weight SRAM); utilization 54.13% and core_clk skew 0.535 ns missed; not released; see 033_release15.rst"
+034,2026-12-25,"68110c7 (5_4_close and later stages on run 033's 5_3_eco), e5ce569 (record run), ce2efaf (release run)","make final on a copy of run 033's build folder, then make signoff --record, then --release at the commit holding the record, locked limits beside the checkout",0.130,0.000,0.070,0,0,1007928,53.93,"release 1.5: closing stage with repeaters beside the weight SRAM's open end for two scan-flop nets (393.8 and 344.7 fF in run 033, none over now), a second balance round lifting only subtrees over 0.48 ns below the latest register (skew 0.464 ns), 593 hold cells taken out in round 1 (2,145 to 1,553 delay cells, utilization 53.93%), hold test in ns; two tries stopped (EST-0104 in the repair, router crash in pin access after cells came out between routes); record run SIGNOFF PASS (30 passed, lock compared); see 034_release15_closing.rst"
